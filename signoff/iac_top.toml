@@ -108,7 +108,7 @@ sdc = ["constraints/iac_top_shift.sdc"]
 name = "iac_slice"
 lef = "$slice_views/iac_slice.lef"
 gds = "$slice_views/6_final.gds"
-lib = { slow = "$slice_views/iac_slice_ss.lib", fast = "$slice_views/iac_slice_ff.lib" }
+lib = { slow = "$slice_views/iac_slice_ss.lib", fast = "$slice_views/iac_slice_ff.lib", typical = "$slice_views/iac_slice_tt.lib" }
 
 # Memories
 [[macro]]
@@ -122,6 +122,44 @@ model = ["tb/models/fakeram7_256x34.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["tb/models/fakeram7_128x64.sv"]
+
+# Clock-domain crossings of the ring node
+# A ring access crosses by a request from clk_ring and an acknowledge from clk_core, each through a two-flop
+# synchronizer. The request's register number, write bit and data are held from before the request rises until
+# the acknowledge has been seen, and the answer is held from before the acknowledge rises until the request
+# falls, so each side reads them only under its synchronized strobe.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.acknowledge_q_reg", "u_ring_node.request_q_reg"]
+reason = "the request and acknowledge strobes of the ring access handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_reset_n_q_reg"]
+reason = "the core's registered reset, which the ring side reads through its own two-flop synchronizer to tell whether the core runs"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_answer_error_q_reg"]
+to = ["u_ring_node.answer_error_q_reg"]
+reason = "the answer's error bit, held while the acknowledge is high and loaded on the ring side when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.core_answer_data_q[*]_reg"]
+to = ["u_ring_node.answer_data_q[*]_reg"]
+reason = "the answer's data, held while the acknowledge is high and loaded on the ring side when the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_data_q[*]_reg"]
+to = ["u_flush_control.state_q[*]_reg", "u_ring_node.core_answer_data_q[*]_reg", "u_ring_node.flush_done_q_reg", "u_ring_node.opcode_error_q_reg", "u_ring_node.scratch_q[*]_reg"]
+reason = "the request's write data, held until the acknowledge is seen and used on the core side only in the cycle of an access, which the synchronized request starts"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_register_q[*]_reg", "u_ring_node.request_write_q_reg"]
+reason = "the request's register number and write bit, held until the acknowledge is seen and decoded on the core side only in the cycle of an access, which the synchronized request starts"
 
 # Scan
 [[inserted]]

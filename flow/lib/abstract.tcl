@@ -1,6 +1,18 @@
 # Abstract views of a level
 source flow/lib/common.tcl
 
+# Add the typical corner
+# The flow's stages time only the slow and the fast corner, but sign-off of the level above also times
+# the typical one, so the views come in all three.
+if {![dict exists $kit_corner typical]} {
+  dict set kit_corner typical TT
+}
+
+# Read the level's own view settings
+if {[file exists flow/$level/views.tcl]} {
+  source flow/$level/views.tcl
+}
+
 set corner $::env(CORNER)
 set stage 3_place
 if {[info exists ::env(ABSTRACT_SOURCE)]} {
