@@ -1,6 +1,7 @@
 # Top clock tree stage
 source flow/lib/common.tcl
 source flow/lib/stitch.tcl
+source flow/iac_top/hold.tcl
 
 # Read the placement with the slow and the fast corner
 flow_step "Reading the placement"
@@ -579,6 +580,7 @@ flow_step "Repairing hold"
 unset_case_analysis [get_ports scan_en]
 flow_read_sdc func 1
 estimate_parasitics -placement
+allow_hold_buffers
 repair_timing -hold -hold_margin 8
 report_worst_slack -min -digits 1
 

@@ -15,17 +15,20 @@ export SLICE_GDS ?= build/iac_slice/6_final.gds
 
 # Back-end stages
 # The top builds its own clock tree around the slices, routes with its own track reserve and merges the
-# slice's layout into its GDS. Prerequisites are listed here in full, since the level's own lists are set
-# after this file is read.
+# slice's layout into its GDS. Global and detailed routing are stages of their own, so that the long
+# detailed route restarts from the saved global routes. Prerequisites are listed here in full, since the
+# level's own lists are set after this file is read.
 iac_top_backend_inputs := flow/iac_top/setup.tcl $(flow_lib) $(wildcard constraints/iac_top_*.sdc) \
-  flow/iac_top/transition.tcl flow/iac_top/clock_layers.tcl /opt/signoff/sdc.tcl $(slice_views)
+  flow/iac_top/transition.tcl flow/iac_top/clock_layers.tcl flow/iac_top/hold.tcl /opt/signoff/sdc.tcl $(slice_views)
 iac_top_cts_inputs := build/iac_top/3_place.odb flow/iac_top/cts.tcl flow/lib/stitch.tcl $(iac_top_backend_inputs)
 iac_top_route_inputs := build/iac_top/4_cts.odb flow/iac_top/route.tcl $(iac_top_backend_inputs)
+iac_top_detail_route_inputs := build/iac_top/5_route_global.odb flow/iac_top/detail_route.tcl $(iac_top_backend_inputs)
 iac_top_eco_inputs := build/iac_top/5_route.odb flow/lib/eco.tcl $(iac_top_backend_inputs)
 iac_top_final_inputs := build/iac_top/5_route.odb flow/iac_top/final.tcl $(SLICE_GDS) $(iac_top_backend_inputs)
 
-.PHONY: top-cts top-route top-eco top-final
+.PHONY: top-cts top-global-route top-route top-eco top-final
 top-cts: build/iac_top/4_cts.odb
+top-global-route: build/iac_top/5_route_global.odb
 top-route: build/iac_top/5_route.odb
 top-eco: build/iac_top/5_eco.odb
 top-final: build/iac_top/6_final.gds
@@ -34,6 +37,8 @@ build/iac_top/stamps/cts.sha256: $(iac_top_cts_inputs) flow-force
 	$(call flow_stamp,$@,$(iac_top_cts_inputs))
 build/iac_top/stamps/route.sha256: $(iac_top_route_inputs) flow-force
 	$(call flow_stamp,$@,$(iac_top_route_inputs))
+build/iac_top/stamps/detail_route.sha256: $(iac_top_detail_route_inputs) flow-force
+	$(call flow_stamp,$@,$(iac_top_detail_route_inputs))
 build/iac_top/stamps/eco.sha256: $(iac_top_eco_inputs) flow-force
 	$(call flow_stamp,$@,$(iac_top_eco_inputs))
 build/iac_top/stamps/final.sha256: $(iac_top_final_inputs) flow-force
@@ -41,8 +46,10 @@ build/iac_top/stamps/final.sha256: $(iac_top_final_inputs) flow-force
 
 build/iac_top/4_cts.odb: build/iac_top/stamps/cts.sha256
 	$(call flow_run,iac_top,4_cts,$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/iac_top/cts.tcl)
-build/iac_top/5_route.odb: build/iac_top/stamps/route.sha256
-	$(call flow_run,iac_top,5_route,$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/iac_top/route.tcl)
+build/iac_top/5_route_global.odb: build/iac_top/stamps/route.sha256
+	$(call flow_run,iac_top,5_route_global,$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/iac_top/route.tcl)
+build/iac_top/5_route.odb: build/iac_top/stamps/detail_route.sha256
+	$(call flow_run,iac_top,5_route,$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/iac_top/detail_route.tcl)
 build/iac_top/5_eco.odb: build/iac_top/stamps/eco.sha256
 	$(call flow_run,iac_top,5_eco,$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/eco.tcl)
 build/iac_top/6_final.odb build/iac_top/6_final.gds &: build/iac_top/stamps/final.sha256

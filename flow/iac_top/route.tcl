@@ -1,5 +1,6 @@
-# Top routing stage
+# Top global routing stage
 source flow/lib/common.tcl
+source flow/iac_top/hold.tcl
 
 # Read the clock tree with the slow and the fast corner
 flow_step "Reading the clock tree"
@@ -10,12 +11,27 @@ set ::clock_tree_built 1
 flow_read_sdc func
 flow_set_wires
 
+# Repair design rules with a margin before global routing
+# The routed wires are longer than their estimates, and the slice, repaired without a margin, left 133
+# pins over 90 ps once extracted (slice_route_4). The top's repair works on the placement's estimates with
+# scan_en free, since on the global routes each new repeater reroutes its nets at once and the same repair
+# ran for 40 minutes without ending (iac_top_route_4).
+flow_step "Repairing design rules with a margin"
+unset_case_analysis [get_ports scan_en]
+flow_read_sdc func 1
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 10 -verbose
+detailed_placement
+check_placement
+global_connect
+
 # Route globally, supplies aside
 # Every routing layer keeps 15% of its tracks back for the detailed router. With the platform's quarter,
 # the shader pins and port buffers at the west edge of the spine kept global routing from converging
 # (1,184 overflows after three extra passes, all within 20 um of the edge), while the rest of the spine
 # used at most 38% of any layer.
 flow_step "Global routing"
+flow_read_sdc func
 set_global_routing_layer_adjustment [join $signal_layers -] 0.15
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
@@ -28,15 +44,16 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 flow_read_sdc func 1
 estimate_parasitics -global_routing
-repair_design
+repair_design -verbose
 flow_read_sdc func
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin 0 -verbose
 unset_case_analysis [get_ports scan_en]
 flow_read_sdc func 1
 estimate_parasitics -global_routing
 set hold_margin 8
-repair_timing -hold -hold_margin $hold_margin
+allow_hold_buffers
+repair_timing -hold -hold_margin $hold_margin -verbose
 detailed_placement
 check_placement
 global_connect
@@ -54,23 +71,4 @@ flow_report_design
 utl::teeFileEnd
 
 flow_write_stage 5_route_global
-
-# Route in detail on the signal layers, with M1 left to the cells' own pins
-flow_step "Detailed routing"
-detailed_route -output_drc $build_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1 \
-  -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1]
-
-# Check antennas by the technology's rules
-flow_step "Checking antennas"
-check_antennas -report_file $build_dir/5_route_antenna.rpt
-
-# Count the router's remaining violations
-set violations 0
-if {[file exists $build_dir/5_route_drc.rpt]} {
-  set drc_file [open $build_dir/5_route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
-  close $drc_file
-}
-puts "ROUTER_VIOLATIONS $violations"
-flow_write_stage 5_route
 flow_step "Done"
