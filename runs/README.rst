@@ -247,3 +247,39 @@ of global routing and the DRC count that of the detailed router.
      - 3,507 after two passes
      - 52,758 cells after global route
      - slice_route_5 (slew margin of 20% in the repair on the global routes)
+   * - iac_top_cts_7
+     - clock tree with the kit's hold buffers
+     - +14.1
+     - 0
+     - +7.3
+     - 
+     - 
+     - 84,396 cells, utilization 0.782
+     - iac_top_cts_7 (5,495 hold buffers, insertion 587.2 ps estimated through the hierarchy)
+   * - iac_top_route_4
+     - repair on the global routes, stopped
+     - -45.2 before the repair
+     - 
+     - -28.4 before the repair
+     - 0
+     - 
+     - 1,692,767 um of global routes
+     - iac_top_route_4 (incremental repair with a slew margin did not end in 40 minutes)
+   * - iac_top_route_5
+     - detailed route, still running at landing
+     - +0.5 at global route
+     - 0
+     - +7.3 at global route
+     - 0
+     - 5,184 after five iterations
+     - 86,946 cells, 1,696,637 um of global routes
+     - iac_top_route_5 (slew margin before global routing, detailed route as its own stage)
+   * - slice_eco_1
+     - ECO on the routed slice, scratch folder
+     - +28.5
+     - 0
+     - +2.8 at FF
+     - 
+     - 0
+     - 52,544 cells
+     - slice_eco_1 (extraction in a child session, slew mended by upsizing: 133 pins to 0)

@@ -11,6 +11,12 @@ iac_top_cts_6:
   (flow/iac_top/hold.tcl), which the flow's dont-use list kept out as small
   cells.
 
+The slice's stages were not run again. Since slice_route_4, only a line of
+the slice's constraints changed, the test for the sign-off role of the aging
+derate, which reads a variable that no flow session sets, so the slice's
+stage digests were written again by hand and the slice's views, written
+again with the typical one added, came out byte for byte the same.
+
 Cause of the second change. A probe session on the tree of iac_top_cts_6,
 before its repair, counted 2,167 endpoints below 0 ps of hold slack at the slow
 corner (1,982 of them fed from ports, worst -104.8 ps) and 2,823 at the fast
