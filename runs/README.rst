@@ -271,7 +271,7 @@ of global routing and the DRC count that of the detailed router.
      - 0
      - +7.3 at global route
      - 0
-     - 5,184 after five iterations
+     - 2,841 after eight iterations
      - 86,946 cells, 1,696,637 um of global routes
      - iac_top_route_5 (slew margin before global routing, detailed route as its own stage)
    * - slice_eco_1

@@ -60,6 +60,9 @@ Detailed route
    [INFO DRT-0199]   Number of violations = 21299.   (iteration 2, 38 min)
    [INFO DRT-0199]   Number of violations = 7957.    (iteration 3, 33 min)
    [INFO DRT-0199]   Number of violations = 5184.    (iteration 4, 14 min)
+   [INFO DRT-0199]   Number of violations = 4105.    (iteration 5, 12 min)
+   [INFO DRT-0199]   Number of violations = 3145.    (iteration 6, 10 min)
+   [INFO DRT-0199]   Number of violations = 2841.    (iteration 7, 11 min)
 
    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
    Short                0   1226     74    521      7    248      2     25
@@ -67,8 +70,14 @@ Detailed route
    (iteration 3)
 
 Iterations 1 and 2 shared the machine with a CI run. Most violations sit on
-M2 and M3, end-of-line keep-outs and shorts, as where cells stand close. The
-stage was still routing when this pass had to land, so it has no router
+M2 and M3, end-of-line keep-outs and shorts, as where cells stand close. From
+iteration 4 on each pass removed only 10% to 25% of what was left, where the
+slice's route had fallen from 20,074 to 3,507 in its second pass. Where they
+lie is not known before the router writes its report. The 5,210 HB4xp67
+hold buffers of the clock-tree stage and those among the 551 added on the
+global routes, cells that the flow's dont-use list keeps out of the slice as
+small cells for routability, are one suspect that the report should confirm
+or clear. The stage was still routing when this pass had to land, so it has no router
 report, antenna check, extraction or timing on routed wires yet, and no
 final stage, GDS or views of the top.
 
@@ -95,4 +104,4 @@ final stage, GDS or views of the top.
      - 86,946
    * - Router violations
      - 
-     - 5,184 after iteration 4, still routing
+     - 2,841 after iteration 7, still routing
