@@ -86,7 +86,25 @@ module iac_tb;
   logic clk_ring;
   logic rst_core_n;
   logic rst_ring_n;
+  logic core_reset_level;
+  logic ring_reset_level;
   real core_period_ns;
+
+  // Reset pin drivers
+  // The test sequencer sets the level of each reset, and the pin takes it at the next falling edge of its
+  // clock, so the design samples it at the next rising edge, as it would a change made at the rising edge.
+  // The pins are written here rather than in the sequencer's tasks: in the gate-level runs of the top, the
+  // simulator did not evaluate again the gates behind a pin that a class task wrote until the next clock
+  // edge, so l2_req0_valid, which rst_core_n clears through gates, stayed high a cycle into each reset
+  // (tests core_reset and tickets on both netlists), while the RTL, which reads the pin in the flip-flop's
+  // own process, saw it.
+  always @(negedge clk_core) begin
+    rst_core_n = core_reset_level;
+  end
+
+  always @(negedge clk_ring) begin
+    rst_ring_n = ring_reset_level;
+  end
 
   // Shader request ports
   logic [3:0] request_valid;
@@ -1452,26 +1470,27 @@ module iac_tb;
     endtask
 
     // Resets
+    // The tasks set the level that the module drives on the reset pins (see the reset pin drivers).
     task core_reset_pulse(input int cycles);
       int seen;
       seen = core_resets_seen;
       @(posedge clk_core);
-      rst_core_n <= 1'b0;
+      core_reset_level = 1'b0;
       while (core_resets_seen == seen) begin
         @(posedge clk_core);
       end
       if (cycles > 1) begin
         wait_core(cycles - 1);
       end
-      rst_core_n <= 1'b1;
+      core_reset_level = 1'b1;
       @(posedge clk_core);
     endtask
 
     task ring_reset_pulse(input int cycles);
       @(posedge clk_ring);
-      rst_ring_n <= 1'b0;
+      ring_reset_level = 1'b0;
       wait_ring(cycles);
-      rst_ring_n <= 1'b1;
+      ring_reset_level = 1'b1;
     endtask
 
     // Settings
@@ -1627,8 +1646,11 @@ module iac_tb;
       set_l2(8, 40, 1, 6);
 
       // Drive the ports from time zero
-      rst_core_n <= 1'b0;
-      rst_ring_n <= 1'b0;
+      // The resets are low from time zero, and the module's drivers keep them low (see the reset pin drivers)
+      core_reset_level = 1'b0;
+      ring_reset_level = 1'b0;
+      rst_core_n = 1'b0;
+      rst_ring_n = 1'b0;
       request_valid <= 4'b0000;
       response_ready <= 4'b1111;
       l2_request_credit <= 2'b00;
@@ -1656,9 +1678,10 @@ module iac_tb;
     task release_initial_reset();
       wait_core(16);
       @(posedge clk_ring);
-      rst_ring_n <= 1'b1;
+      design_checks_on();
+      ring_reset_level = 1'b1;
       @(posedge clk_core);
-      rst_core_n <= 1'b1;
+      core_reset_level = 1'b1;
       wait_core(12);
     endtask
 
@@ -3444,10 +3467,19 @@ module iac_tb;
 
   endclass
 
+  // Hold the design's assertions off until the first reset has reached every register
+  // The slices take their reset from the top's reset synchronizers, which power up in any state, so until
+  // the reset held from time zero has passed them, a slice's checks would judge a state that was never
+  // reset. The checks start 16 core edges and one ring edge into that reset, before it is released.
+  task automatic design_checks_on();
+    $asserton(0, dut);
+  endtask
+
   // Run selection
   initial begin
     int seed;
     test_sequencer sequencer;
+    $assertoff(0, dut);
     sequencer = new();
     sequencer.initialize();
     test_name = "workload";
