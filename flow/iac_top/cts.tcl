@@ -2,6 +2,7 @@
 source flow/lib/common.tcl
 source flow/lib/stitch.tcl
 source flow/iac_top/hold.tcl
+source flow/iac_top/clock_lib.tcl
 
 # Read the placement with the slow and the fast corner
 flow_step "Reading the placement"
@@ -15,24 +16,7 @@ flow_set_wires
 set_placement_padding -global -left $place_padding -right $place_padding
 
 # Read the slices' register insertion from their view
-# The view gives the earliest and the latest clock arrival inside the slice, and the slice registers lie
-# between the two, so their middle stands for the registers' mean. A view written before the slice's tree
-# gives 0 ps for the earliest arrival.
-set slice_view [dict get [dict get $macro_liberty $slice_master] slow]
-set view_channel [open $slice_view]
-set view_text [read $view_channel]
-close $view_channel
-set insertion {}
-foreach kind {min max} {
-  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]+)"\)} $kind]
-  if {![regexp $pattern $view_text match value]} {
-    flow_fail "the slice view $slice_view has no $kind clock tree path"
-  }
-  dict set insertion $kind $value
-}
-if {[dict get $insertion min] <= 0} {
-  flow_fail "the slice view $slice_view comes from before the slice's clock tree"
-}
+set insertion [clock_slice_insertion]
 set slice_insertion [expr {([dict get $insertion min] + [dict get $insertion max]) / 2.0}]
 puts [format "Clock: slice registers %.0f to %.0f ps behind the slice pin, %.0f ps taken as their mean" \
   [dict get $insertion min] [dict get $insertion max] $slice_insertion]
@@ -57,99 +41,6 @@ flow_step "Building the clock trees"
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -apply_ndr none
 set_propagated_clock [all_clocks]
-
-# Return a clock pin's latency at the slow corner, midway between its early and its late rising arrival
-# That is the latency that the port budgets and the clock check through the hierarchy count. get_property
-# reads the worst arrival over both corners, so the slow corner's own report is read instead.
-proc clock_latency {pin_name} {
-  sta::redirect_string_begin
-  report_arrival -scene slow -digits 3 [get_pins $pin_name]
-  set text [sta::redirect_string_end]
-  if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    flow_fail "no rising clock arrival at $pin_name: $text"
-  }
-  return [expr {($early + $late) / 2.0}]
-}
-
-# Return the mean latency of a list of pins
-proc clock_mean_latency {pin_names} {
-  set sum 0.0
-  foreach name $pin_names {
-    set sum [expr {$sum + [clock_latency $name]}]
-  }
-  return [expr {$sum / [llength $pin_names]}]
-}
-
-# Return the earliest and the latest latency of a list of pins
-proc clock_latency_range {pin_names} {
-  set latencies [lmap name $pin_names {clock_latency $name}]
-  return [list [tcl::mathfunc::min {*}$latencies] [tcl::mathfunc::max {*}$latencies]]
-}
-
-# Place a clock buffer between a net and a new net
-# The net takes the buffer's name with _net appended, since a net named like an instance breaks the SPEF
-# for flat timing.
-proc clock_buffer {name master_name input_net x y} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $master_name]
-  set core [$block getCoreArea]
-  set buffer [odb::dbInst_create $block $master $name]
-  [$buffer findITerm A] connect $input_net
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], int($x - [$master getWidth] / 2)))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], int($y - [$master getHeight] / 2)))}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  return $net
-}
-
-# Delay the given input pins, all on one net, by a chain of buffers
-# The chain stands at the pin's cell for a single pin, and at the net's driver for several, so that its last
-# buffer drives them as the tree's own leaf buffer did. Returns the names of the new buffers.
-set delay_master BUFx4_ASAP7_75t_L
-set delay_count 0
-proc clock_delay {inputs count} {
-  global delay_master delay_count
-  set net [[lindex $inputs 0] getNet]
-  set driver [$net getFirstOutput]
-  if {[llength $inputs] > 1 && $driver ne "NULL"} {
-    lassign [[$driver getInst] getLocation] x y
-  } else {
-    lassign [[[lindex $inputs 0] getInst] getLocation] x y
-  }
-  foreach iterm $inputs {
-    $iterm disconnect
-  }
-  set names {}
-  for {set k 0} {$k < $count} {incr k} {
-    set net [clock_buffer clkbuf_delay_$delay_count $delay_master $net $x $y]
-    lappend names clkbuf_delay_$delay_count
-    incr delay_count
-  }
-  foreach iterm $inputs {
-    $iterm connect $net
-  }
-  return $names
-}
-
-# Take a buffer out and join its loads to its input net
-proc clock_unbuffer {inst} {
-  set input_net [[$inst findITerm A] getNet]
-  set output_net [[$inst findITerm Y] getNet]
-  set loads {}
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output_net
-  foreach iterm $loads {
-    $iterm connect $input_net
-  }
-}
 
 # Remove the tree builder's latency buffers
 # It balanced the clock gates against the ungated registers on its own estimates, which left the top
@@ -302,51 +193,15 @@ foreach x $column_xs {
 }
 
 # Buffer the other long clock wires now, so that the balance below includes those buffers
+# Every 60 um at most: with the resizer's own length, the upper levels of the register trees drove their leaf
+# buffers over up to 180 um, with up to 123 ps at their inputs on the tree stage's estimate (iac_top_route_7).
+# The limit brought the worst to 82 ps on the same tree.
+set clock_wire_length 60
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length $clock_wire_length
 
 # Group the clk_core registers by the clock gate above them, or by their clock net where none is
-# A group's delay goes in front of its gate's clock pin, or between its net and its registers' clock pins,
-# so that it delays no other group.
-set groups {}
-set group_inputs {}
-set register_clock_pins {}
-set ring_clock_pins {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL"} {
-    continue
-  }
-  set root [scan_clock_root $clock_pin]
-  if {$root eq "clk_ring"} {
-    lappend ring_clock_pins [$inst getName]/CLK
-  }
-  if {$root ne "clk_core"} {
-    continue
-  }
-  lappend register_clock_pins [$inst getName]/CLK
-  set key [[$clock_pin getNet] getName]
-  set input $clock_pin
-  set driver [[[$clock_pin getNet] getFirstOutput] getInst]
-  while {$driver ne ""} {
-    if {[string match ICG* [[$driver getMaster] getName]]} {
-      set key [$driver getName]
-      set input [$driver findITerm CLK]
-      break
-    }
-    set upper [[[$driver findITerm A] getNet] getFirstOutput]
-    set driver [expr {$upper eq "NULL" ? "" : [$upper getInst]}]
-  }
-  dict lappend groups $key [$inst getName]/CLK
-  if {$input eq $clock_pin || ![dict exists $group_inputs $key]} {
-    dict lappend group_inputs $key $input
-  }
-}
-
+clock_group_registers
 
 # Delay the early groups up to the late ones
 # The target lies 30 ps below the latest group, or at the arrival that nine in ten registers reach if
@@ -445,8 +300,10 @@ for {set pass 0} {$pass < 2} {incr pass} {
 
   # Delay each slice column until its slice registers meet the top registers' target
   # The first round adds only half the buffers that it finds wanting, since its arrivals at the slice pins came
-  # out up to 100 ps early against a fresh session's (the later rounds agreed with one). A column that
-  # overshoots loses buffers of its own chain.
+  # out up to 100 ps early against a fresh session's (the later rounds agreed with one), rounded up, so that a
+  # column short by less than two buffers still gets one: rounded down, the second pass of run iac_top_route_7
+  # added none and left three columns 32 ps before the fourth. A column that overshoots loses buffers of its
+  # own chain.
   flow_step "Balancing the slice columns"
   set slice_target [expr {$target - $slice_insertion}]
   for {set round 0} {$round < 4} {incr round} {
@@ -458,7 +315,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
       set mean [clock_mean_latency $names]
       puts [format "Clock: slice column at x = %.1f um clocked at %.1f ps, target %.1f ps" [expr {$x / 1000.0}] $mean $slice_target]
       if {$slice_target - $mean > $balance_tolerance} {
-        set count [expr {$round == 0 ? int(0.5 * ($slice_target - $mean) / $delay_estimate) :
+        set count [expr {$round == 0 ? int(ceil(0.5 * ($slice_target - $mean) / $delay_estimate)) :
           int(round(($slice_target - $mean) / $delay_estimate))}]
         if {$count > 0} {
           dict lappend column_chains $x {*}[clock_delay [list [$buffer findITerm A]] $count]
@@ -568,7 +425,7 @@ flow_step "Repairing design rules"
 unset_case_analysis [get_ports scan_en]
 flow_read_sdc func 1
 estimate_parasitics -placement
-repair_clock_nets
+repair_clock_nets -max_wire_length $clock_wire_length
 repair_design
 
 # Repair setup with scan_en held, as sign-off times the functional mode

@@ -19,11 +19,17 @@ set_placement_padding -global -left $place_padding -right $place_padding
 # pins over 90 ps once extracted (slice_route_4). The top's repair works on the placement's estimates with
 # scan_en free, since on the global routes each new repeater reroutes its nets at once and the same repair
 # ran for 40 minutes without ending (iac_top_route_4).
+# Wires are buffered every 50 um at most. Extracted, the routed top of run iac_top_route_7 had 568 pins
+# over the 90 ps limit at SS, most of them port buffers at the ends of straight wires of about 80 um, whose
+# slew doubled from the global routes' estimate (output85066/A: 58 to 118 ps, on 82 um of M3 beside the
+# other bus wires, with 41% more capacitance than estimated). The resizer's own length limit, set from the
+# estimated wire, had let such wires run unbuffered.
 flow_step "Repairing design rules with a margin"
+set max_wire_length 50
 unset_case_analysis [get_ports scan_en]
 flow_read_sdc func 1
 estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 10 -verbose
+repair_design -slew_margin 20 -cap_margin 10 -max_wire_length $max_wire_length -verbose
 detailed_placement
 check_placement
 global_connect
@@ -47,7 +53,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 flow_read_sdc func 1
 estimate_parasitics -global_routing
-repair_design -verbose
+repair_design -max_wire_length $max_wire_length -verbose
 flow_read_sdc func
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -verbose

@@ -1,5 +1,6 @@
 # Timing ECO on the routed design
 source flow/lib/common.tcl
+source flow/lib/eco_route.tcl
 
 # Extract the wires and write them as SPEF
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
@@ -57,7 +58,9 @@ puts [format "ECO round $eco_round before: setup %.1f ps, hold %.1f ps, %d slew 
 # The margins stay small, because every repair cell moves neighbours and costs a detailed route of its nets.
 set setup_margin 2
 set hold_margin 3
-if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $slew_before == 0} {
+set eco_clock_script flow/$level/eco_clock.tcl
+set clock_balance [expr {$eco_round == 1 && [file exists $eco_clock_script]}]
+if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $slew_before == 0 && !$clock_balance} {
   puts "ECO: nothing to repair in round $eco_round"
   if {$eco_source ne "5_eco"} {
     flow_write_stage 5_eco
@@ -147,6 +150,16 @@ proc eco_upsize_drivers {} {
 # SPEF again, whose nets no longer match the repaired netlist.
 flow_step "Repairing"
 global_route -start_incremental
+
+# Balance the clock first, where the level asks for it, in the first round only
+# A level's eco_clock.tcl defines eco_clock_balance, which moves clock pins by whole buffers on the
+# extracted latencies and names in eco_clock_nets the nets whose loads changed without a new cell on them.
+set eco_clock_nets {}
+if {$clock_balance} {
+  flow_step "Balancing the clock"
+  source $eco_clock_script
+  eco_clock_balance
+}
 unset_case_analysis [get_ports scan_en]
 
 # Upsize drivers first, which keeps every net and its extracted wires
@@ -204,6 +217,12 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name $eco_clock_nets {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -217,8 +236,7 @@ global_route -end_incremental
 # Route the touched nets in detail
 # The other nets keep their wires, which the router rips up only where a violation lies next to them.
 flow_step "Detailed routing"
-file delete $build_dir/5_eco_drc.rpt
-detailed_route -output_drc $build_dir/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+eco_detailed_route $build_dir/5_eco_drc.rpt 64 4
 
 # Count the router's remaining violations, and stop on any, so that a failed ECO never becomes 5_eco
 if {![file exists $build_dir/5_eco_drc.rpt]} {
