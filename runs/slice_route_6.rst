@@ -177,10 +177,28 @@ runs/signoff.csv and signed the slice off:
    signoff run -j 6 signoff/iac_slice.toml --record
    SIGNOFF PASS iac_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
+Sign-off with the testbench of commit d21fa48
+---------------------------------------------
+
+The testbench then held the design's assertions off until the first reset and drove the reset pins
+from a module process, and the ECO script gained the clock-balance hook and the DRT-1231 retry, which
+changed the slice ECO stage's inputs. make ran the slice's ECO again at six threads: its rounds read the
+same figures, and its database came out byte for byte as before (SHA-256 a6e8fc8a...), so the final
+stage and the views were not rerun. A full run with ``--record`` then passed again with the same
+figures, which left runs/signoff.csv unchanged:
+
+.. code-block:: text
+
+   make slice-views THREADS=6        5_eco 1,467 s, database unchanged
+   signoff run -j 6 --record signoff/iac_slice.toml
+   SIGNOFF PASS iac_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   gate-level 24 of 24, bench 16 of 16, coverage 98.515% and 98.485%, mutants 26 of 30 and 19 of 20
+
 Not checked
 -----------
 
 - The rebuild at six threads repeated round 1 of the ECO exactly as at eight threads (the same counts),
-  but the whole run was not repeated at one thread count.
+  and the ECO's rerun at six threads repeated its database exactly; the whole run was not repeated at one
+  thread count.
 - Why five slew pins of the first round's repair session could not be upsized was not looked into;
   they were gone after its reroute.
