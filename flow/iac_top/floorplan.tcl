@@ -186,10 +186,14 @@ add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # Find the supply wires at each edge
-# A pin keeps two tracks clear of every strap that reaches the die edge on its layer.
+# A pin keeps two tracks clear of every strap on its layer that comes within 1 um of the die edge. Pins reach
+# 0.5 um into the die, and straps that ended 0.25 um inside the edge, in the central channel, lay under four
+# pass-through pins: sign-off found the pins shorted to VDD and VSS and M5 spacing and bend errors there
+# (iac_top_route_8), when only straps that reached the edge itself were kept clear of.
 proc edge_obstructions {edge layer_name} {
   global block die_width die_height
   set edge_dbu [dict get [list west 0 east [to_dbu $die_width] south 0 north [to_dbu $die_height]] $edge]
+  set reach [to_dbu 1.0]
   set intervals {}
   foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
@@ -198,10 +202,10 @@ proc edge_obstructions {edge layer_name} {
           continue
         }
         if {$edge in {west east}} {
-          if {[$box xMin] <= $edge_dbu && [$box xMax] >= $edge_dbu} {
+          if {[$box xMin] <= $edge_dbu + $reach && [$box xMax] >= $edge_dbu - $reach} {
             lappend intervals [list [$box yMin] [$box yMax]]
           }
-        } elseif {[$box yMin] <= $edge_dbu && [$box yMax] >= $edge_dbu} {
+        } elseif {[$box yMin] <= $edge_dbu + $reach && [$box yMax] >= $edge_dbu - $reach} {
           lappend intervals [list [$box xMin] [$box xMax]]
         }
       }
