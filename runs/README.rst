@@ -327,4 +327,15 @@ of global routing and the DRC count that of the detailed router.
      - 0
      - 0 (router), 23 after eight iterations of a first try in two sessions
      - 82,802 cells, 1,450,422 um of wires
-     - iac_top_route_7 (spread placement routed in 64 minutes; extracted wires far heavier than estimated)
+     - iac_top_route_7 (spread placement routed in 64 minutes; extracted wires far heavier than estimated),
+       iac_top_route_7_study (why: clock estimate, delay chains, long wires)
+   * - iac_top_route_8
+     - GDS with the slices after a three-round ECO; routed slice views
+     - -6.6 after extraction (+0.2 at global route); -6.4 in sign-off, one scan output port
+     - -0.007
+     - +3.1 (sign-off: met at every corner)
+     - 0
+     - 0 (router and each ECO round); sign-off shorts, DRC and LVS errors at five pins
+     - 87,026 cells, 1,453,263 um of wires
+     - iac_top_route_8 (clock on M5, long wires buffered, ECO clock balance; skew 68.0 ps through the
+       hierarchy)

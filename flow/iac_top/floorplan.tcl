@@ -187,7 +187,7 @@ pdngen
 
 # Find the supply wires at each edge
 # A pin keeps two tracks clear of every strap on its layer that comes within 1 um of the die edge. Pins reach
-# 0.5 um into the die, and straps that ended 0.25 um inside the edge, in the central channel, lay under four
+# 0.5 um into the die, and straps that ended 0.25 um inside the edge, in the central channel, lay under five
 # pass-through pins: sign-off found the pins shorted to VDD and VSS and M5 spacing and bend errors there
 # (iac_top_route_8), when only straps that reached the edge itself were kept clear of.
 proc edge_obstructions {edge layer_name} {
