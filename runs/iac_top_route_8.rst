@@ -179,6 +179,10 @@ Own scripts
    FAIL flat_timing: slow shift: hold WNS -20.3 ps, TNS -4817.4 ps, 628 failing endpoints; 1 transitions over 90 ps; 287 clock pins over 60 ps
    FAIL flat_timing: fast shift: 120 clock pins over 60 ps
 
+   make scan-shift-top
+   scan-shift: 40 chains, 40 pass, 105085 of 105085 scan flip-flops shifted, 0 flip-flops without scan, 2989 cycles, 2013 s
+   SCAN-SHIFT PASS
+
    make ir-levels
    FAIL check_ir_levels: VDD slice 4.36 mV (0.624%) + top at u_slice_7 31.49 mV = 35.85 mV, 5.123% of 0.700 V (at most 3%); VSS ... 5.159%
 
