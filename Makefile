@@ -7,6 +7,9 @@ SIGNOFF := signoff run -j $(SIGNOFF_CORES)
 
 .PHONY: ci bench mutants coverage model model-test four-state signoff
 
+# A plain make builds both levels to GDS, signs them off and writes the hand-off views
+.DEFAULT_GOAL := signoff
+
 -include flow/flow.mk
 -include scripts/own.mk
 -include scripts/handoff.mk
