@@ -12,6 +12,106 @@ proc eco_extract {spef_file} {
   write_spef $spef_file
 }
 
+# Print each net's wires as segment count and length
+proc eco_wire_prints {} {
+  set prints {}
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set prints [$net getName] [list [$wire count] [$wire length]]
+    }
+  }
+  return $prints
+}
+
+# Finish a round once its detailed route has ended
+# Counts the router's violations, checks antennas, writes 5_eco, extracts and times it, and starts the
+# next round. touched_names and wires_before are empty where every net was routed again.
+proc eco_finish {touched_names wires_before before_values} {
+  global build_dir corner_names clock_transition_limit level eco_round eco_last_round
+  lassign $before_values setup_before hold_before slew_before clock_slew_before
+  set touched {}
+  foreach name $touched_names {
+    dict set touched $name 1
+  }
+  # Count the router's remaining violations, and stop on any, so that a failed ECO never becomes 5_eco
+  if {![file exists $build_dir/5_eco_drc.rpt]} {
+    flow_fail "the detailed router wrote no report $build_dir/5_eco_drc.rpt"
+  }
+  set drc_file [open $build_dir/5_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
+  close $drc_file
+  puts "ROUTER_VIOLATIONS $violations"
+  if {$violations > 0} {
+    write_db $build_dir/5_eco_failed.odb
+    flow_fail "$violations detailed routing violations after the ECO, the routed design kept in 5_eco_failed.odb"
+  }
+
+  # Check antennas by the technology's rules
+  flow_step "Checking antennas"
+  set antenna_nets [check_antennas -report_file $build_dir/5_eco_antenna.rpt]
+  puts "ANTENNA_NETS $antenna_nets"
+  if {$antenna_nets != 0} {
+    flow_fail "$antenna_nets nets break the antenna rules after the ECO"
+  }
+
+  # Count the nets outside the touched set whose wires the router changed
+  if {[dict size $wires_before] > 0} {
+    set changed 0
+    dict for {name print} [eco_wire_prints] {
+      if {![dict exists $touched $name] && (![dict exists $wires_before $name] || [dict get $wires_before $name] ne $print)} {
+        incr changed
+      }
+    }
+    puts "ECO: $changed nets outside the touched set were routed again"
+  } else {
+    puts "ECO: every net was routed again from the global routes"
+  }
+  flow_write_stage 5_eco
+
+  # Time the result on freshly extracted wires
+  # The database is written first, since the extraction reorders its wires.
+  flow_step "Extracting"
+  eco_extract $build_dir/5_eco_after.spef
+  foreach corner $corner_names {
+    read_spef -corner $corner $build_dir/5_eco_after.spef
+  }
+  flow_read_sdc func
+  foreach corner $corner_names {
+    read_spef -corner $corner $build_dir/5_eco_after.spef
+  }
+  set setup_after [worst_slack -max]
+  set hold_after [worst_slack -min]
+  set slew_after [sta::max_slew_violation_count]
+  set_max_transition $clock_transition_limit [current_design]
+  set clock_slew_after [llength [clock_slew_drivers]]
+  uplevel #0 [list source flow/$level/transition.tcl]
+  puts [format "ECO round %d after: setup %.1f ps, hold %.1f ps, %d slew violations, %d clock drivers over %d ps (before %.1f, %.1f, %d and %d)" \
+    $eco_round $setup_after $hold_after $slew_after $clock_slew_after $clock_transition_limit $setup_before $hold_before \
+    $slew_before $clock_slew_before]
+  foreach corner $corner_names {
+    puts [format "ECO after at the %s corner: setup %.1f ps, hold %.1f ps" $corner \
+      [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
+  }
+
+  # Report with scan_en held
+  flow_step "Reporting"
+  utl::teeFileBegin $build_dir/5_eco_report.txt
+  flow_report_timing slow
+  report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 1
+  report_checks -path_delay min -corner slow -group_path_count 5 -format end -digits 1
+  flow_report_design
+  utl::teeFileEnd
+
+  # Start the next round on what this one wrote
+  if {($setup_after < 0 || $hold_after < 0 || $slew_after > 0 || $clock_slew_after > 0) && $eco_round < $eco_last_round} {
+    flow_step "Starting round [expr {$eco_round + 1}]"
+    exec env ECO_ROUND=[expr {$eco_round + 1}] openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script] \
+      >@stdout 2>@stderr
+  }
+  flow_step "Done"
+}
+
 # Take the routed design in the first round and the last round's result after it
 # A round's own detailed route moves wires next to the nets that it repairs, and on the slice the first
 # round left 7 slew pins and 4 hold endpoints that it had not seen (slice_route_6). Each round that still
@@ -34,6 +134,26 @@ if {[info exists ::env(ECO_EXTRACT_ONLY)]} {
   flow_step "Done"
   exit 0
 }
+# Route the whole design again in a session of its own
+# Where the ECO's detailed route fails (flow/lib/eco_route.tcl), every signal wire is taken off, keeping
+# the global routes, and this session routes the design from them and finishes the round.
+if {[info exists ::env(ECO_FULL_ROUTE)]} {
+  flow_step "Reading the design without signal wires, round $eco_round"
+  flow_read_libraries $corner_names
+  read_db $build_dir/5_eco_unrouted.odb
+  flow_set_dont_use
+  set ::clock_tree_built 1
+  flow_set_wires
+  source flow/$level/transition.tcl
+  flow_step "Detailed routing of every net"
+  set status [eco_detailed_route $build_dir/5_eco_drc.rpt 64 1]
+  if {[string match DRT-1231* $status]} {
+    flow_fail "the detailed route of every net stopped with $status"
+  }
+  eco_finish {} {} $::env(ECO_BEFORE)
+  exit 0
+}
+
 flow_step "Starting the extraction session"
 exec env ECO_EXTRACT_ONLY=1 ECO_ROUND=$eco_round openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script] >@stdout 2>@stderr
 
@@ -89,18 +209,6 @@ if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $slew_befo
   }
   flow_step "Done"
   exit 0
-}
-
-# Print each net's wires as segment count and length
-proc eco_wire_prints {} {
-  set prints {}
-  foreach net [[ord::get_db_block] getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      dict set prints [$net getName] [list [$wire count] [$wire length]]
-    }
-  }
-  return $prints
 }
 
 # Note each cell's master and place, and each net's wires, before the repair
@@ -270,78 +378,18 @@ global_route -end_incremental
 
 # Route the touched nets in detail
 # The other nets keep their wires, which the router rips up only where a violation lies next to them.
+# Where the router stops without an access point for a pin, or leaves violations twice, every signal wire
+# is taken off and a new session routes the design from the global routes (ECO_FULL_ROUTE above).
 flow_step "Detailed routing"
-eco_detailed_route $build_dir/5_eco_drc.rpt 64 4
-
-# Count the router's remaining violations, and stop on any, so that a failed ECO never becomes 5_eco
-if {![file exists $build_dir/5_eco_drc.rpt]} {
-  flow_fail "the detailed router wrote no report $build_dir/5_eco_drc.rpt"
+set status [eco_detailed_route $build_dir/5_eco_drc.rpt 64 2]
+set before_values [list $setup_before $hold_before $slew_before $clock_slew_before]
+if {$status ne "clean"} {
+  puts "ECO: the detailed route ended with $status; every signal wire is taken off and routed in a new session"
+  set cleared [eco_clear_all]
+  puts "ECO: wires of $cleared nets taken off"
+  write_db $build_dir/5_eco_unrouted.odb
+  exec env ECO_FULL_ROUTE=1 ECO_ROUND=$eco_round ECO_BEFORE=$before_values openroad -no_init -no_splash -exit \
+    -threads $::env(THREADS) [info script] >@stdout 2>@stderr
+  exit 0
 }
-set drc_file [open $build_dir/5_eco_drc.rpt]
-set violations [regexp -all -line {^\s*violation type} [read $drc_file]]
-close $drc_file
-puts "ROUTER_VIOLATIONS $violations"
-if {$violations > 0} {
-  write_db $build_dir/5_eco_failed.odb
-  flow_fail "$violations detailed routing violations after the ECO, the routed design kept in 5_eco_failed.odb"
-}
-
-# Check antennas by the technology's rules
-flow_step "Checking antennas"
-set antenna_nets [check_antennas -report_file $build_dir/5_eco_antenna.rpt]
-puts "ANTENNA_NETS $antenna_nets"
-if {$antenna_nets != 0} {
-  flow_fail "$antenna_nets nets break the antenna rules after the ECO"
-}
-
-# Count the nets outside the touched set whose wires the router changed
-set changed 0
-dict for {name print} [eco_wire_prints] {
-  if {![dict exists $touched $name] && (![dict exists $wires_before $name] || [dict get $wires_before $name] ne $print)} {
-    incr changed
-  }
-}
-puts "ECO: $changed nets outside the touched set were routed again"
-flow_write_stage 5_eco
-
-# Time the result on freshly extracted wires
-# The database is written first, since the extraction reorders its wires.
-flow_step "Extracting"
-eco_extract $build_dir/5_eco_after.spef
-foreach corner $corner_names {
-  read_spef -corner $corner $build_dir/5_eco_after.spef
-}
-flow_read_sdc func
-foreach corner $corner_names {
-  read_spef -corner $corner $build_dir/5_eco_after.spef
-}
-set setup_after [worst_slack -max]
-set hold_after [worst_slack -min]
-set slew_after [sta::max_slew_violation_count]
-set_max_transition $clock_transition_limit [current_design]
-set clock_slew_after [llength [clock_slew_drivers]]
-uplevel #0 [list source flow/$level/transition.tcl]
-puts [format "ECO round %d after: setup %.1f ps, hold %.1f ps, %d slew violations, %d clock drivers over %d ps (before %.1f, %.1f, %d and %d)" \
-  $eco_round $setup_after $hold_after $slew_after $clock_slew_after $clock_transition_limit $setup_before $hold_before \
-  $slew_before $clock_slew_before]
-foreach corner $corner_names {
-  puts [format "ECO after at the %s corner: setup %.1f ps, hold %.1f ps" $corner \
-    [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
-}
-
-# Report with scan_en held
-flow_step "Reporting"
-utl::teeFileBegin $build_dir/5_eco_report.txt
-flow_report_timing slow
-report_checks -path_delay min -corner fast -group_path_count 5 -format end -digits 1
-report_checks -path_delay min -corner slow -group_path_count 5 -format end -digits 1
-flow_report_design
-utl::teeFileEnd
-
-# Start the next round on what this one wrote
-if {($setup_after < 0 || $hold_after < 0 || $slew_after > 0 || $clock_slew_after > 0) && $eco_round < $eco_last_round} {
-  flow_step "Starting round [expr {$eco_round + 1}]"
-  exec env ECO_ROUND=[expr {$eco_round + 1}] openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script] \
-    >@stdout 2>@stderr
-}
-flow_step "Done"
+eco_finish [dict keys $touched] $wires_before $before_values
