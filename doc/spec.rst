@@ -801,9 +801,9 @@ first synthesis gave 17,679 flip-flops and 8,025 um2 (run iac_top_synth_1),
 Every gap between two slices is a plain channel of at most 12 um. The
 pass-through bus enters on the north edge over the central gap between slice
 columns 1 and 2, runs down that gap to its two stages in the spine, and
-leaves on the south edge. Its 257 wires run on the vertical layers M5 and
-M7, which give 250 and 187 tracks in a 12 um channel, so the bus takes 59% of
-them.
+leaves on the south edge. Its 257 pins lie on the vertical layers M3, M5 and
+M7 at the edge. In the channel, M5 and M7 alone give 250 and 187 tracks in
+12 um, so the bus needs 59% of those two layers.
 
 The die is set by the slices and the spine. Its height is two slices and the
 spine, 2 x 181 + 87 = 449 um. Its width is four slices, three channels and
@@ -827,10 +827,10 @@ die at 460.944 by 495.450 um, with an 86.67 um spine and 11.664 um channels.
      - M4 and M6
    * - ``ptb_in_``
      - North, over the central channel
-     - M5 and M7
+     - M3, M5 and M7
    * - ``ptb_out_``
      - South, under the central channel
-     - M5 and M7
+     - M3, M5 and M7
 
 Slices route on M1 to M6, and the top on M1 to M7. M8 and M9 carry power
 only.
