@@ -106,7 +106,8 @@ proc eco_finish {touched_names wires_before before_values} {
   # Start the next round on what this one wrote
   if {($setup_after < 0 || $hold_after < 0 || $slew_after > 0 || $clock_slew_after > 0) && $eco_round < $eco_last_round} {
     flow_step "Starting round [expr {$eco_round + 1}]"
-    exec env ECO_ROUND=[expr {$eco_round + 1}] openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script] \
+    # The next round repairs 5_eco, so it must not inherit this session's full-route phase.
+    exec env -u ECO_FULL_ROUTE -u ECO_BEFORE ECO_ROUND=[expr {$eco_round + 1}] openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script] \
       >@stdout 2>@stderr
   }
   flow_step "Done"
