@@ -95,6 +95,9 @@ proc clock_split_driver {cell buffer_cell index} {
     set block [ord::get_db_block]
     set master [$inst getMaster]
     set clone [odb::dbInst_create $block $master clkbuf_clone_${index}_]
+    if {$clone eq "NULL"} {
+      flow_fail "could not create the clock buffer clone clkbuf_clone_${index}_"
+    }
     [$clone findITerm A] connect [$input getNet]
     set net [odb::dbNet_create $block clknet_clone_${index}_]
     $net setSigType CLOCK
@@ -156,6 +159,15 @@ proc clock_repair_slew {passes parasitics_command split_drivers} {
         continue
       }
       set buffer_cell [expr {[string match BUF* $master] ? $master : "BUFx16f_ASAP7_75t_L"}]
+      # Skip the numbers that an earlier session gave, since a name taken makes dbInst_create return NULL
+      # (the slice's second ECO round, slice_route_9).
+      set block [ord::get_db_block]
+      while {[$block findInst clkbuf_clone_${clock_split_count}_] ne "NULL" ||
+             [$block findInst clkbuf_slew_${clock_split_count}_] ne "NULL" ||
+             [$block findNet clknet_clone_${clock_split_count}_] ne "NULL" ||
+             [$block findNet clknet_slew_${clock_split_count}_] ne "NULL"} {
+        incr clock_split_count
+      }
       if {[clock_split_driver $cell $buffer_cell $clock_split_count]} {
         incr clock_split_count
         incr split
