@@ -13,10 +13,10 @@ iac_slice,core_area_um2,20349.5
 iac_slice,die_area_um2,20545.9
 iac_slice,excepted_endpoints,0
 iac_slice,exceptions,2
-iac_slice,hold_slack_ns,0.006695
+iac_slice,hold_slack_ns,0.007256
 iac_slice,period_ns,1.176
-iac_slice,power_mw,29.0333
-iac_slice,setup_slack_ns,0.013189
+iac_slice,power_mw,28.4363
+iac_slice,setup_slack_ns,0.041717
 iac_slice,synth_cells,41719
 iac_slice,timed_endpoints,45728
 iac_slice,wire_length_um,409568
