@@ -415,3 +415,22 @@ of global routing and the DRC count that of the detailed router.
      - 407 after the ECO
      - 
      - clock_budget_1 (DRT-1231 on execute_operand[89]_reg/SE, then 407 violations that no reroute removed)
+   * - eco_full_route_1
+     - detailed route of slice_route_8's failed ECO database, every signal wire taken off, outside the build
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - eco_full_route_1 (0 violations in 775 s at 12 threads, no DRT-1231)
+   * - slice_route_9
+     - views, from the floorplan; then the full sign-off
+     - +41.7
+     - 0
+     - +7.3 at FF (+2.7 on the flow's extraction)
+     - 0
+     - 0
+     - 8,454 cells, 20,546 die
+     - slice_route_9 (each ECO round routed every net again after DRT-1231; sign-off failed only on the record,
+       renewed for setup, hold and power)
