@@ -68,14 +68,18 @@ own-checks:
 # (run make_signoff_1). The IR drop over the levels and the hand-off read both sign-off runs, so they come
 # last. Give THREADS and SIGNOFF_CORES so that THREADS + SIGNOFF_SIDE_CORES and SIGNOFF_CORES + 3 fit the
 # cores.
+# SIGNOFF_RECORD=1 has both sign-off runs write their figures to runs/signoff.csv (signoff run --record), for
+# the run that the record is to follow; the record check then has nothing to compare in that run.
 SIGNOFF_OUT := build/signoff
 SIGNOFF_SIDE_CORES ?= 3
+SIGNOFF_RECORD ?=
+signoff_record := $(if $(SIGNOFF_RECORD),--record)
 .PHONY: signoff-slice signoff-top
 signoff-slice: slice-views
-	$(SIGNOFF) signoff/iac_slice.toml --out $(SIGNOFF_OUT)/iac_slice
+	$(SIGNOFF) $(signoff_record) signoff/iac_slice.toml --out $(SIGNOFF_OUT)/iac_slice
 
 signoff-top: top-views
-	$(SIGNOFF) signoff/iac_top.toml --out $(SIGNOFF_OUT)/iac_top
+	$(SIGNOFF) $(signoff_record) signoff/iac_top.toml --out $(SIGNOFF_OUT)/iac_top
 
 # The own scripts of the full sign-off, one after another
 .PHONY: own-scripts
