@@ -75,16 +75,18 @@ proc clock_buffer {name master_name input_net x y} {
 
 # Delay the given input pins, all on one net, by a chain of buffers
 # The chain stands at the pin's cell for a single pin, and at the net's driver for several, so that its last
-# buffer drives them as the tree's own leaf buffer did. The buffers are named delay_prefix and a count.
-# Returns the names of the new buffers.
+# buffer drives them as the tree's own leaf buffer did, or at the location given (x y in database units).
+# The buffers are named delay_prefix and a count. Returns the names of the new buffers.
 set delay_master BUFx4_ASAP7_75t_L
 set delay_prefix clkbuf_delay_
 set delay_count 0
-proc clock_delay {inputs count} {
+proc clock_delay {inputs count {location {}}} {
   global delay_master delay_prefix delay_count
   set net [[lindex $inputs 0] getNet]
   set driver [$net getFirstOutput]
-  if {[llength $inputs] > 1 && $driver ne "NULL"} {
+  if {[llength $location] == 2} {
+    lassign $location x y
+  } elseif {[llength $inputs] > 1 && $driver ne "NULL"} {
     lassign [[$driver getInst] getLocation] x y
   } else {
     lassign [[[lindex $inputs 0] getInst] getLocation] x y

@@ -180,22 +180,29 @@ foreach iterm $root_inputs {
 }
 puts "Clock: trunk of [llength $trunk_drivers] $buffer_master from the clock pin to x = [expr {[lindex $column_xs end] / 1000.0}] um"
 
-# Hang each slice column on the trunk
-# A BUFx24 on the spine's centre line at the column drives the column's two slice pins over 43 um each on
-# the wide wire, about 45 fF with the pins' 14 fF. A buffer beside each pin cost a stage of about 32 ps. The
-# branches are hung now, before any arrival is measured, since the arrivals at sinks that were connected just
-# before a measurement came out stale.
+# Hang each slice pin on the trunk through a BUFx24 of its own
+# The column's BUFx24s stand side by side on the spine's centre line at the column, each driving one slice
+# pin over 43 um of the wide wire, so that no stage is added. One BUFx24 for both pins of a column drove about
+# 45 fF with the pins' 14 fF, and on the routed top the slice pins read 60.5 to 63.0 ps at SS, over the
+# clock limit, with no larger buffer to size to (iac_top_route_10). A buffer beside each pin cost a stage of
+# about 32 ps. The branches are hung now, before any arrival is measured, since the arrivals at sinks that
+# were connected just before a measurement came out stale.
 set slice_pin_names {}
 set column_buffers {}
 foreach x $column_xs {
   set index [lsearch $column_xs $x]
-  set column_net [clock_buffer clkbuf_slices_column_$index $buffer_master [dict get $column_feeds $x] $x $centre_y]
-  lappend trunk_drivers clkbuf_slices_column_$index
-  lappend column_buffers [$block findInst clkbuf_slices_column_$index]
+  set buffers {}
+  set pin_index 0
   foreach pin [dict get $columns $x] {
-    $pin connect $column_net
+    set name clkbuf_slices_column_${index}_$pin_index
+    set pin_net [clock_buffer $name $buffer_master [dict get $column_feeds $x] $x $centre_y]
+    lappend trunk_drivers $name
+    lappend buffers [$block findInst $name]
+    $pin connect $pin_net
     lappend slice_pin_names [[$pin getInst] getName]/clk_core
+    incr pin_index
   }
+  lappend column_buffers $buffers
 }
 
 # Return the nets driven by the trunk and column buffers
@@ -422,7 +429,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
     detailed_placement
     clock_estimate
     set changed 0
-    foreach x $column_xs buffer $column_buffers {
+    foreach x $column_xs buffers $column_buffers {
       set names [lmap pin [dict get $columns $x] {string cat [[$pin getInst] getName] /clk_core}]
       set mean [clock_mean_latency $names]
       puts [format "Clock: slice column at x = %.1f um clocked at %.1f ps, target %.1f ps" [expr {$x / 1000.0}] $mean $slice_target]
@@ -430,7 +437,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
         set count [expr {$round == 0 ? int(ceil(0.5 * ($slice_target - $mean) / $delay_estimate)) :
           int(round(($slice_target - $mean) / $delay_estimate))}]
         if {$count > 0} {
-          dict lappend column_chains $x {*}[clock_delay [list [$buffer findITerm A]] $count]
+          dict lappend column_chains $x {*}[clock_delay [lmap buffer $buffers {$buffer findITerm A}] $count \
+            [[lindex $buffers 0] getLocation]]
           incr changed $count
         }
       } elseif {$mean - $slice_target > $balance_tolerance && [dict exists $column_chains $x]} {

@@ -7,3 +7,11 @@
 set setup_margin 10
 set eco_last_round 4
 set slew_repair_limit 85
+
+# Size clock drivers only, as the tree stage does
+# The drivers over 60 ps at the top are BUFx24 trunk and column buffers, already at the largest size. A clone
+# hangs on the driver's input net, the trunk, and stands at the far loads, so it adds a second long wire to
+# the trunk that the round's extraction has not seen. In iac_top_route_10 the first round cloned four column
+# buffers and the second three more drivers; after the second round the trunk buffers' inputs read 185 to
+# 285 ps and hold -38.4 ps at FF.
+set eco_clock_split 0

@@ -24,11 +24,26 @@ proc eco_wire_prints {} {
   return $prints
 }
 
+# Count the clock drivers over the clock limit that this level's repair can mend
+# Where the level sizes clock drivers only (eco_clock_split 0), a driver at its largest size can't be mended,
+# and no round starts for it alone.
+proc eco_clock_repairable {drivers} {
+  global eco_clock_split
+  set count 0
+  foreach name $drivers {
+    set cell [get_cells [string map {[ \\[ ] \\]} $name]]
+    if {$eco_clock_split || [clock_larger_cell [get_property $cell ref_name]] ne ""} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Finish a round once its detailed route has ended
 # Counts the router's violations, checks antennas, writes 5_eco, extracts and times it, and starts the
 # next round. touched_names and wires_before are empty where every net was routed again.
 proc eco_finish {touched_names wires_before before_values} {
-  global build_dir corner_names clock_transition_limit level eco_round eco_last_round
+  global build_dir corner_names clock_transition_limit level eco_round eco_last_round eco_clock_split
   lassign $before_values setup_before hold_before slew_before clock_slew_before
   set touched {}
   foreach name $touched_names {
@@ -84,7 +99,9 @@ proc eco_finish {touched_names wires_before before_values} {
   set hold_after [worst_slack -min]
   set slew_after [sta::max_slew_violation_count]
   set_max_transition $clock_transition_limit [current_design]
-  set clock_slew_after [llength [clock_slew_drivers]]
+  set clock_drivers_after [clock_slew_drivers]
+  set clock_slew_after [llength $clock_drivers_after]
+  set clock_repairable_after [eco_clock_repairable $clock_drivers_after]
   uplevel #0 [list source flow/$level/transition.tcl]
   puts [format "ECO round %d after: setup %.1f ps, hold %.1f ps, %d slew violations, %d clock drivers over %d ps (before %.1f, %.1f, %d and %d)" \
     $eco_round $setup_after $hold_after $slew_after $clock_slew_after $clock_transition_limit $setup_before $hold_before \
@@ -104,7 +121,8 @@ proc eco_finish {touched_names wires_before before_values} {
   utl::teeFileEnd
 
   # Start the next round on what this one wrote
-  if {($setup_after < 0 || $hold_after < 0 || $slew_after > 0 || $clock_slew_after > 0) && $eco_round < $eco_last_round} {
+  if {($setup_after < 0 || $hold_after < 0 || $slew_after > 0 || $clock_repairable_after > 0) &&
+      $eco_round < $eco_last_round} {
     flow_step "Starting round [expr {$eco_round + 1}]"
     # The next round repairs 5_eco, so it must not inherit this session's full-route phase.
     exec env -u ECO_FULL_ROUTE -u ECO_BEFORE ECO_ROUND=[expr {$eco_round + 1}] openroad -no_init -no_splash -exit -threads $::env(THREADS) [info script] \
@@ -123,6 +141,24 @@ if {[info exists ::env(ECO_ROUND)]} {
 }
 set eco_source [expr {$eco_round == 1 ? "5_route" : "5_eco"}]
 set eco_last_round 3
+
+# Repair only what the extracted wires show
+# The margins stay small, because every repair cell moves neighbours and costs a detailed route of its nets.
+set setup_margin 2
+set hold_margin 3
+
+# Split clock drivers that are already at their largest size, unless the level says not to
+set eco_clock_split 1
+
+# Let the level set its own margins and rounds
+# flow/LEVEL/eco_settings.tcl may set setup_margin, hold_margin, eco_last_round, eco_clock_split (0 to size
+# clock drivers only), and slew_repair_limit, a data transition limit in ps that holds while the cells are
+# repaired, below the constraints' own.
+set eco_settings_script flow/$level/eco_settings.tcl
+if {[file exists $eco_settings_script]} {
+  source $eco_settings_script
+  puts "ECO: settings of $eco_settings_script: setup margin $setup_margin ps, hold margin $hold_margin ps, last round $eco_last_round, clock split $eco_clock_split"
+}
 
 # Extract the routed design in a child session
 # extract_parasitics reorders the wires of every net in the database and drops the router's patches.
@@ -182,27 +218,16 @@ set hold_before [worst_slack -min]
 set slew_before [sta::max_slew_violation_count]
 uplevel #0 [list source flow/$level/transition.tcl]
 set_max_transition $clock_transition_limit [current_design]
-set clock_slew_before [llength [clock_slew_drivers]]
+set clock_drivers_before [clock_slew_drivers]
+set clock_slew_before [llength $clock_drivers_before]
+set clock_repairable_before [eco_clock_repairable $clock_drivers_before]
 uplevel #0 [list source flow/$level/transition.tcl]
 puts [format "ECO round $eco_round before: setup %.1f ps, hold %.1f ps, %d slew violations, %d clock drivers over %d ps" \
   $setup_before $hold_before $slew_before $clock_slew_before $clock_transition_limit]
 
-# Repair only what the extracted wires show
-# The margins stay small, because every repair cell moves neighbours and costs a detailed route of its nets.
-set setup_margin 2
-set hold_margin 3
-
-# Let the level set its own margins and rounds
-# flow/LEVEL/eco_settings.tcl may set setup_margin, hold_margin, eco_last_round, and slew_repair_limit, a
-# data transition limit in ps that holds while the cells are repaired, below the constraints' own.
-set eco_settings_script flow/$level/eco_settings.tcl
-if {[file exists $eco_settings_script]} {
-  source $eco_settings_script
-  puts "ECO: settings of $eco_settings_script: setup margin $setup_margin ps, hold margin $hold_margin ps, last round $eco_last_round"
-}
 set eco_clock_script flow/$level/eco_clock.tcl
 set clock_balance [expr {$eco_round == 1 && [file exists $eco_clock_script]}]
-if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $slew_before == 0 && $clock_slew_before == 0 &&
+if {$setup_before >= $setup_margin && $hold_before >= $hold_margin && $slew_before == 0 && $clock_repairable_before == 0 &&
     !$clock_balance} {
   puts "ECO: nothing to repair in round $eco_round"
   if {$eco_source ne "5_eco"} {
@@ -295,8 +320,8 @@ unset_case_analysis [get_ports scan_en]
 
 # Hold the clock pins to the clock limit
 # A split adds nets that the SPEF lacks, which are timed without wires until the next round extracts them.
-if {$clock_slew_before > 0} {
-  clock_repair_slew 3 {} 1
+if {$clock_repairable_before > 0} {
+  clock_repair_slew 3 {} $eco_clock_split
 }
 
 # Upsize drivers first, which keeps every net and its extracted wires
