@@ -434,3 +434,13 @@ of global routing and the DRC count that of the detailed router.
      - 8,454 cells, 20,546 die
      - slice_route_9 (each ECO round routed every net again after DRT-1231; sign-off failed only on the record,
        renewed for setup, hold and power)
+   * - iac_top_route_10
+     - ECO round 2 of 4, stopped; on the views of slice_route_9
+     - -20.2 after ECO round 1, -28.8 after round 2
+     - 
+     - +2.0 at FF after round 1, -38.4 after round 2
+     - 0
+     - 0 after each round
+     - 
+     - iac_top_route_10 (the ECO's clones broke the clock trunk; tree stage with a buffer for each slice pin,
+       outside the build: skew 50.8 ps, insertion 502.9 ps, estimates)
