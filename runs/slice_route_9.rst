@@ -79,6 +79,11 @@ Two faults of the flow showed in this run and are fixed.
   design has no such names, gives the same result. The tree stage's and the
   ECO's stamps were therefore renewed without running the stages again.
 
+The ECO's stamp was renewed once more after 86fc3cf without running the
+stage. That commit moves the reading of the level's ECO settings ahead of
+the full-route session, and adds a switch for clock splits. The slice has
+no settings file and keeps splits, so its ECO acts as before.
+
 The hold slack of +2.7 ps at FF is under the 4 to 6 ps that flat timing can
 lose inside a block. Flat timing of the hierarchy decides whether that is
 enough (see the top's records).
