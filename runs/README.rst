@@ -444,3 +444,12 @@ of global routing and the DRC count that of the detailed router.
      - 
      - iac_top_route_10 (the ECO's clones broke the clock trunk; tree stage with a buffer for each slice pin,
        outside the build: skew 50.8 ps, insertion 502.9 ps, estimates)
+   * - iac_top_route_10, second ECO
+     - ECO round 1, by hand, with clock sizing only, on the same routed database
+     - +4.3
+     - 
+     - +2.0 at FF
+     - 
+     - 0
+     - 
+     - iac_top_route_10 (31 data pins over the limit and the 4 column buffers over 60 ps left for round 2)

@@ -151,7 +151,18 @@ this estimate gave 84.5 to 85.6 ps. Scaled the same way, the new buffers
 would come to about 51 to 54 ps. This is an estimate: no routed top has
 shown it yet.
 
-A second ECO of this run's routed database with clock sizing only was
-started in the working build after the stop. It is an experiment outside
-make, and only what it had shown when this record was written is given in
-the runs table.
+A second ECO of this run's routed database, with clock sizing only, was run
+by hand in the working build after the stop, on the routed database and the
+tree stage of this run:
+
+.. code-block:: text
+
+   ECO: settings of flow/iac_top/eco_settings.tcl: setup margin 10 ps, hold margin 3 ps, last round 4, clock split 0
+   ECO round 1 before: setup -34.7 ps, hold -2.5 ps, 128 slew violations, 4 clock drivers over 60 ps
+   ROUTER_VIOLATIONS 0
+   ECO round 1 after: setup 4.3 ps, hold 2.0 ps, 31 slew violations, 4 clock drivers over 60 ps (before -34.7, -2.5, 128 and 4)
+
+Without the clones, round 1 ended at setup +4.3 ps, where it had ended at
+-20.2 ps with them. The four column buffers stay over 60 ps, since sizing
+can't mend them on this tree stage. Its later rounds were not waited for,
+and it was stopped before the session's end.
