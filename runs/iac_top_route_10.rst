@@ -164,5 +164,5 @@ tree stage of this run:
 
 Without the clones, round 1 ended at setup +4.3 ps, where it had ended at
 -20.2 ps with them. The four column buffers stay over 60 ps, since sizing
-can't mend them on this tree stage. Its later rounds were not waited for,
-and it was stopped before the session's end.
+can't mend them on this tree stage. Its later rounds were not waited for:
+it was stopped by hand during round 2.
