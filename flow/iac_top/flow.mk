@@ -23,9 +23,9 @@ iac_top_backend_inputs := flow/iac_top/setup.tcl $(flow_lib) $(wildcard constrai
   flow/iac_top/transition.tcl flow/iac_top/clock_layers.tcl flow/iac_top/hold.tcl /opt/signoff/sdc.tcl $(slice_views)
 iac_top_cts_inputs := build/iac_top/3_place.odb flow/iac_top/cts.tcl flow/iac_top/clock_lib.tcl flow/lib/stitch.tcl flow/lib/clock_slew.tcl \
   $(iac_top_backend_inputs)
-iac_top_route_inputs := build/iac_top/4_cts.odb flow/iac_top/route.tcl $(iac_top_backend_inputs)
+iac_top_route_inputs := build/iac_top/4_cts.odb flow/iac_top/route.tcl flow/iac_top/route_guides.tcl $(iac_top_backend_inputs)
 iac_top_detail_route_inputs := build/iac_top/5_route_global.odb flow/iac_top/detail_route.tcl $(iac_top_backend_inputs)
-iac_top_eco_inputs := build/iac_top/5_route.odb flow/lib/eco.tcl flow/lib/eco_rounds.sh flow/lib/eco_route.tcl flow/lib/clock_slew.tcl flow/iac_top/eco_clock.tcl \
+iac_top_eco_inputs := build/iac_top/5_route.odb flow/lib/eco.tcl flow/lib/eco_rounds.sh flow/lib/eco_route.tcl flow/lib/clock_slew.tcl flow/iac_top/eco_clock.tcl flow/iac_top/route_guides.tcl \
   flow/iac_top/eco_settings.tcl \
   flow/iac_top/clock_lib.tcl $(iac_top_backend_inputs)
 iac_top_final_inputs := build/iac_top/5_eco.odb flow/iac_top/final.tcl flow/lib/stream_gds.py $(SLICE_GDS) $(iac_top_backend_inputs)

@@ -108,6 +108,14 @@ check_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build_dir/5_route_congestion_repair.rpt
 
+# Give the slice clock wires straight M5 guides (flow/iac_top/route_guides.tcl)
+# The M3 strips above keep six of the eight wires on M5; column 2's two went round them on M3.
+flow_step "Setting the slice clock wires' guides"
+source flow/iac_top/route_guides.tcl
+set slice_clock_nets [route_guides_slice_clock_nets]
+puts "Global routing: [level_route_guides $slice_clock_nets] slice clock wires given M5 guides"
+route_guides_report $slice_clock_nets
+
 # Report the global routes with scan_en held
 flow_step "Reporting global routing"
 flow_read_sdc func

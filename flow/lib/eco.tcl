@@ -49,6 +49,38 @@ proc eco_hand_over {settings} {
   close $file
 }
 
+# Go on after a detailed route that did not end clean
+# Where the router stopped on DRT-1231 at a pin of a net that still had its wires, a new session takes the
+# wires off that net, and those of the pins named before, and routes again from the database as it stood
+# before the round's detailed route (5_eco_pre_route), up to eco_retry_limit times in a round. On the routed
+# top of iac_top_route_11 a fresh session that routed only two nets again stopped on DRT-1231 at the same
+# flip-flop's D pin as the ECO's round 1, whose net the ECO had not touched; with that net's wires taken off
+# as well, the router went past it (guide_trial_1). Otherwise, and after the last retry, every signal wire is
+# taken off and a new session routes the design from the global routes. This session ends in both cases.
+# retry is the number of retries so far and retry_pins the pins that they named.
+proc eco_route_failed {status touched_names wires_before before_values retry retry_pins} {
+  global build_dir eco_round eco_retry_limit
+  if {[regexp {^DRT-1231 at (\S+)$} $status -> pin_name] && $retry < $eco_retry_limit && $pin_name ni $retry_pins} {
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+      puts "ECO: the detailed route ended with $status; a new session takes off the wires of [[$iterm getNet] getName] and routes again"
+      set file [open $build_dir/5_eco_retry.tcl w]
+      puts $file [list set eco_retry_touched $touched_names]
+      puts $file [list set eco_retry_wires $wires_before]
+      puts $file [list set eco_retry_pins [concat $retry_pins [list $pin_name]]]
+      close $file
+      eco_hand_over [list ECO_RETRY_ROUTE=1 ECO_RETRY=[expr {$retry + 1}] ECO_ROUND=$eco_round ECO_BEFORE=$before_values]
+      exit 0
+    }
+  }
+  puts "ECO: the detailed route ended with $status; every signal wire is taken off and routed in a new session"
+  set cleared [eco_clear_all]
+  puts "ECO: wires of $cleared nets taken off"
+  write_db $build_dir/5_eco_unrouted.odb
+  eco_hand_over [list ECO_FULL_ROUTE=1 ECO_ROUND=$eco_round ECO_BEFORE=$before_values]
+  exit 0
+}
+
 # Finish a round once its detailed route has ended
 # Counts the router's violations, checks antennas, writes 5_eco, extracts and times it, and starts the
 # next round. touched_names and wires_before are empty where every net was routed again.
@@ -151,6 +183,7 @@ if {[info exists ::env(ECO_ROUND)]} {
 }
 set eco_source [expr {$eco_round == 1 ? "5_route" : "5_eco"}]
 set eco_last_round 3
+set eco_retry_limit 3
 
 # Repair only what the extracted wires show
 # The margins stay small, because every repair cell moves neighbours and costs a detailed route of its nets.
@@ -181,6 +214,42 @@ if {[info exists ::env(ECO_EXTRACT_ONLY)]} {
   flow_step "Done"
   exit 0
 }
+# Route the round's nets again, with the wires of the pins that the router stopped at taken off
+# The session that eco_route_failed hands over to: it reads the database as the round left it before its
+# detailed route, and the round's touched nets, wire prints and the pins named so far from 5_eco_retry.tcl.
+if {[info exists ::env(ECO_RETRY_ROUTE)]} {
+  set eco_retry $::env(ECO_RETRY)
+  flow_step "Reading the design before its detailed route, round $eco_round, retry $eco_retry"
+  flow_read_libraries $corner_names
+  read_db $build_dir/5_eco_pre_route.odb
+  flow_set_dont_use
+  set ::clock_tree_built 1
+  flow_set_wires
+  source flow/$level/transition.tcl
+  source $build_dir/5_eco_retry.tcl
+  set block [ord::get_db_block]
+  set touched_names $eco_retry_touched
+  foreach pin_name $eco_retry_pins {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      flow_fail "no pin $pin_name on a net to route again"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend touched_names [$net getName]
+    puts "ECO: wires of [$net getName] taken off, at whose pin $pin_name the router found no access point"
+  }
+  flow_step "Detailed routing, retry $eco_retry"
+  set status [eco_detailed_route $build_dir/5_eco_drc.rpt 64 2]
+  if {$status ne "clean"} {
+    eco_route_failed $status $touched_names $eco_retry_wires $::env(ECO_BEFORE) $eco_retry $eco_retry_pins
+  }
+  eco_finish $touched_names $eco_retry_wires $::env(ECO_BEFORE)
+  exit 0
+}
+
 # Route the whole design again in a session of its own
 # Where the ECO's detailed route fails (flow/lib/eco_route.tcl), every signal wire is taken off, keeping
 # the global routes, and this session routes the design from them and finishes the round.
@@ -412,19 +481,26 @@ puts [format "ECO: %d new cells, %d nets to route again" $added [dict size $touc
 # Route the touched nets globally, the routed nets around them being blockages
 global_route -end_incremental
 
+# Let the level give its own global routes to touched nets that it routes its own way
+# flow/LEVEL/route_guides.tcl, where it exists, defines level_eco_guides, which takes the touched nets and
+# returns how many of them it gave guides.
+set route_guides_script flow/$level/route_guides.tcl
+if {[file exists $route_guides_script]} {
+  source $route_guides_script
+  puts "ECO: [level_eco_guides [dict values $touched]] touched nets given the level's own guides"
+}
+
 # Route the touched nets in detail
 # The other nets keep their wires, which the router rips up only where a violation lies next to them.
-# Where the router stops without an access point for a pin, or leaves violations twice, every signal wire
-# is taken off and a new session routes the design from the global routes (ECO_FULL_ROUTE above).
+# Where the router stops without an access point for a pin, a new session routes again with that pin's net
+# taken off too (ECO_RETRY_ROUTE above), from the database as it stands before the detailed route. Where the
+# router leaves violations twice, or after the last retry, every signal wire is taken off and a new session
+# routes the design from the global routes (ECO_FULL_ROUTE above).
+write_db $build_dir/5_eco_pre_route.odb
 flow_step "Detailed routing"
 set status [eco_detailed_route $build_dir/5_eco_drc.rpt 64 2]
 set before_values [list $setup_before $hold_before $slew_before $clock_slew_before]
 if {$status ne "clean"} {
-  puts "ECO: the detailed route ended with $status; every signal wire is taken off and routed in a new session"
-  set cleared [eco_clear_all]
-  puts "ECO: wires of $cleared nets taken off"
-  write_db $build_dir/5_eco_unrouted.odb
-  eco_hand_over [list ECO_FULL_ROUTE=1 ECO_ROUND=$eco_round ECO_BEFORE=$before_values]
-  exit 0
+  eco_route_failed $status [dict keys $touched] $wires_before $before_values 0 {}
 }
 eco_finish [dict keys $touched] $wires_before $before_values

@@ -12,18 +12,18 @@ openroad_command=${OPENROAD:-openroad}
 next=$BUILD/5_eco_next
 rm -f "$next"
 sessions=1
-env -u ECO_ROUND -u ECO_FULL_ROUTE -u ECO_BEFORE \
+env -u ECO_ROUND -u ECO_FULL_ROUTE -u ECO_RETRY_ROUTE -u ECO_RETRY -u ECO_BEFORE \
   "$openroad_command" -no_init -no_splash -exit -threads "$THREADS" flow/lib/eco.tcl || exit 1
 while [ -f "$next" ]; do
   mapfile -t settings <"$next"
   rm -f "$next"
   sessions=$((sessions + 1))
-  if [ "$sessions" -gt 12 ]; then
-    echo "eco_rounds: more than 12 sessions, stopped"
+  if [ "$sessions" -gt 24 ]; then
+    echo "eco_rounds: more than 24 sessions, stopped"
     exit 1
   fi
   echo "eco_rounds: session $sessions with ${settings[*]}"
-  env -u ECO_ROUND -u ECO_FULL_ROUTE -u ECO_BEFORE "${settings[@]}" \
+  env -u ECO_ROUND -u ECO_FULL_ROUTE -u ECO_RETRY_ROUTE -u ECO_RETRY -u ECO_BEFORE "${settings[@]}" \
     "$openroad_command" -no_init -no_splash -exit -threads "$THREADS" flow/lib/eco.tcl || exit 1
 done
 echo "eco_rounds: $sessions sessions"
