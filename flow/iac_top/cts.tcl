@@ -123,7 +123,7 @@ puts "Clock: $split_nets leaf nets split into $split_buffers clusters"
 # as many stages from the clock pin as one trunk buffer for each column did, since each repeater adds a
 # stage of about 25 ps at SS. With the resizer's repeaters and a buffer at every node, the easternmost
 # slice pins were 11 stages and 350 ps from the clock pin (iac_top_route_9).
-# The trunk wires get twice the width and spacing on M6 and M7, but the extraction gives a wire of this
+# The trunk wires had twice the width and spacing on M6 and M7, but the extraction gives a wire of that
 # width the resistance of the minimum width: 701 ohm for 58.9 um of M6 (11.9 ohm/um) on the routed top of
 # iac_top_route_11. With a buffer at each column, the trunk wires from column to column were 112 to 120 um
 # long, and their far ends read 59.4 and 64.3 ps at SS, over the 60 ps clock limit. The far-end transition
@@ -223,8 +223,12 @@ proc clock_trunk_wires {} {
   return [lmap name $trunk_drivers {[[$block findInst $name] findITerm Y] getNet}]
 }
 
-# Route the trunk and column wires at twice the width and spacing
-create_ndr -name clock_trunk -width {M6:M7 0.064} -spacing {M6:M7 0.08}
+# Route the trunk and column wires at twice the spacing, at the minimum width
+# At twice the width, the router's short steps in the other direction (M6 north and south, M7 east and
+# west) broke the kit's rules M6.W.3 and M7.W.3, which forbid an even multiple of the minimum width across
+# the preferred direction: 7 markers by the trunk buffers in 470 of the top's 2,350 DRC windows (top
+# sign-off of iac_top_route_11, attempt b). The extraction gave the double width the minimum width's
+# resistance, and the tree's estimate below already takes that resistance, which the minimum width keeps.
 foreach net [clock_trunk_wires] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
