@@ -170,6 +170,18 @@ scheme = "qualified"
 from = ["u_ring_node.request_register_q[*]_reg", "u_ring_node.request_write_q_reg"]
 reason = "the request's register number and write bit, held until the acknowledge is seen and decoded on the core side only in the cycle of an access, which the synchronized request starts"
 
+# Core scan inputs in mode func
+# The constraints of mode func drop the setup checks from the core chains' scan inputs, since scan_en holds
+# every flip-flop that they reach, in the slices too, on D; the sign-off then takes those ports as
+# asynchronous. They are static in this mode. scripts/check_scan_ports.tcl (make scan-ports-func) proves that
+# these paths end only on SI pins whose SE is 0, and hold stays timed.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice_*.scan_in"]
+modes = ["func"]
+reason = "the core scan inputs, which scan_en holds away from every flip-flop that they reach in mode func, so that they are static there; the false path on their setup checks is proved by scripts/check_scan_ports.tcl"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0 }
