@@ -484,3 +484,34 @@ of global routing and the DRC count that of the detailed router.
      - 
      - iac_top_route_11 (slice pins 248.3 to 264.4 ps; column 2's two slice pins still on M3 and over 60 ps; the
        nested ECO sessions held about 15 GB each, and make deleted 5_eco.odb)
+   * - iac_top_route_11, attempt b, ECO again
+     - views, flat timing and the top's sign-off; the ECO's sessions one after another, from attempt b's routed
+       database
+     - +9.5 after ECO round 4; +9.5 flat at SS
+     - 0
+     - +1.7 after ECO round 4; +6.6 flat at FF
+     - 0
+     - 0 after each round
+     - 
+     - iac_top_route_11 (clock insertion 589.3 ps and skew 86.1 ps through the hierarchy; 16 clock pins over
+       60 ps at SS, all at the two buffers on each slice's clock port; u_slice_6/clk_core 91.1 ps)
+   * - guide_trial_1
+     - trials outside the build on copies of the routed top and slice
+     - 
+     - 
+     - 
+     - 
+     - 0 in each trial
+     - 
+     - guide_trial_1 (column 2's slice clock wires on M5 with their own guides, 60.9 and 62.9 ps; DRT-1231
+       passed by routing the pin's net again; the slice's ECO in three sessions without a full route)
+   * - slice_clock_entry_1
+     - a trial outside the build on the slice's tree stage, placement estimates
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - slice_clock_entry_1 (a BUFx24 at the clock port holds clkbuf_0's input at 49.4 ps against 83.5 ps; the
+       flow's clock count misses pins driven by a port)

@@ -158,3 +158,88 @@ strip. A trial that also took 60% of M2 and M4 in the strips did not end
 its global routing within 30 minutes and was stopped. Not yet tried: giving
 the slice pins' nets global routes of their own on M5 before the detailed
 route, or routing them first.
+
+Attempt b, the ECO again with the sessions in turn
+--------------------------------------------------
+
+``make top-views THREADS=12`` in the working build, from attempt b's
+routed database, with ``flow/lib/eco_rounds.sh`` (6abd4ce). The slice's
+ECO stage had run again before it in the same build, since the ECO's
+scripts had changed: six sessions in 3,369 s, and a 5_eco.odb identical to
+slice_route_9's, byte for byte, so the slice's later stages and views did
+not run again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Stage
+     - Seconds
+     - Result
+   * - ECO
+     - 7,287
+     - five sessions, one at a time: round 1, its full route after DRT-1231 at the same D pin, rounds 2 to 4;
+       the same figures as before, round for round
+   * - Final
+     - 346
+     - fill and the GDS, streamed with ``flow/lib/stream_gds.py``
+   * - Views
+     - 310
+     - slow, fast and typical Liberty and LEF, one session each, and both modes' SDC
+
+.. code-block:: text
+
+   ECO round 1 after: setup -10.1 ps, hold -1.6 ps, 13 slew violations, 2 clock drivers over 60 ps
+   ECO round 2 after: setup 8.6 ps, hold 1.7 ps, 1 slew violations, 2 clock drivers over 60 ps
+   ECO round 3 after: setup 9.4 ps, hold 1.7 ps, 1 slew violations, 2 clock drivers over 60 ps
+   ECO round 4 after: setup 9.5 ps, hold 1.7 ps, 1 slew violations, 2 clock drivers over 60 ps
+   ECO after at the fast corner: setup 242.1 ps, hold 3.2 ps
+
+The one transition left is a clock pin: u_slice_6/clk_core at 91.1 ps
+(the final stage's report), on column 2's M3 wire.
+
+Flat timing
+-----------
+
+``make flat-timing`` on the final netlists and extracted parasitics of
+both levels (the slice of slice_route_9), the four corner and mode
+sessions:
+
+.. code-block:: text
+
+   slow func:  setup WNS 9.5 ps, hold WNS 14.5 ps, 5 transitions over 90 ps, 16 clock pins over 60 ps
+   slow shift: setup WNS 577.1 ps, hold WNS 14.5 ps, 5 transitions over 90 ps, 16 clock pins over 60 ps
+   fast func:  setup WNS 275.1 ps, hold WNS 6.6 ps, 5 transitions over 90 ps, 12 clock pins over 60 ps
+   fast shift: setup WNS 859.3 ps, hold WNS 6.6 ps, 5 transitions over 90 ps, 12 clock pins over 60 ps
+   PASS check_clock_tree: clk_core 104980 sinks (32 memories), latency 503.2 to 589.3 ps, skew 86.1 ps
+        (at most 100), insertion 589.3 ps (at most 595)
+   PASS check_clock_tree: clk_ring 137 sinks, latency 83.4 to 88.5 ps, skew 5.0 ps
+
+Against make_signoff_1 (setup -11.3 ps, 292 clock pins over 60 ps at
+SS, insertion 640.1 ps), setup and hold now pass through the hierarchy
+in every corner and mode, and the clock tree meets its insertion and
+skew limits, 5.7 ps inside the insertion limit.
+
+Every pin over a limit lies in the slices, at the two buffers that the
+slice's clk_core port drives (SS, mode func):
+
+.. code-block:: text
+
+   u_slice_6/clkbuf_0_clk_core/A     129.1      u_slice_6/delaybuf_14_clk_core/A  101.7
+   u_slice_2/clkbuf_0_clk_core/A     127.1      u_slice_2/delaybuf_14_clk_core/A   99.8
+   u_slice_5/clkbuf_0_clk_core/A      90.7      u_slice_5/delaybuf_14_clk_core/A   64.2
+   u_slice_1/clkbuf_0_clk_core/A      89.7      ...
+   u_slice_0/clkbuf_0_clk_core/A      87.0      u_slice_0/delaybuf_14_clk_core/A   60.5
+
+Inside the slice, the port (on the south edge at x = 50.3 um) drives
+delaybuf_14_clk_core (BUFx16f, 16 um in) and clkbuf_0_clk_core (BUFx16f,
+about 81 um in and 7 um across). The slice's constraints drive the port
+from a BUFx4 with no wire and no input transition, and on that model the
+slice's own ECO and sign-off find no clock pin over 60 ps. In the flat
+timing, the top's wire hands the port 50 to 55 ps (up to 91.1 on column 2's M3 wires), and
+the 81 um inside the slice takes it to 87 to 91 ps at clkbuf_0's input.
+So the slice's clock entry, and its constraints' model of what drives
+it, set these figures; the top's guides (guide_trial_1) mend only the
+top's part. Not yet tried: a strong buffer at the slice's clk_core port,
+which would also take the slice pin's 16.2 fF off the top's wire, and
+constraints that give the port the top's worst transition at its pin.
