@@ -494,7 +494,8 @@ of global routing and the DRC count that of the detailed router.
      - 0 after each round
      - 
      - iac_top_route_11 (clock insertion 589.3 ps and skew 86.1 ps through the hierarchy; 16 clock pins over
-       60 ps at SS, all at the two buffers on each slice's clock port; u_slice_6/clk_core 91.1 ps)
+       60 ps at SS, all at the two buffers on each slice's clock port; u_slice_6/clk_core 91.1 ps; the top's
+       IR drop 1.53%, 1.042% over the levels)
    * - guide_trial_1
      - trials outside the build on copies of the routed top and slice
      - 

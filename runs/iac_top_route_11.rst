@@ -243,3 +243,43 @@ it, set these figures; the top's guides (guide_trial_1) mend only the
 top's part. Not yet tried: a strong buffer at the slice's clk_core port,
 which would also take the slice pin's 16.2 fF off the top's wire, and
 constraints that give the port the top's worst transition at its pin.
+
+The top's sign-off
+------------------
+
+``signoff run -j 8 signoff/iac_top.toml`` on the working build's final top
+(not recorded), 1 h 46 min:
+
+.. code-block:: text
+
+   SIGNOFF FAIL iac_top (not signed off): 24 passed; failed: crossings, ir, drc, electrical, levels, record
+   FAIL crossings  32 crossings with no [[crossing]] entry: scan_in[31] (asynchronous) to u_slice_7.scan_in[3] (clk_core) ...
+   FAIL ir         nothing fails under the pending row iac_top:ir: remove the row
+   FAIL drc        rule/M6.W.3: 4 of 'M6 vertical width may not be an even integer multiple of its minimum width'
+                   rule/M7.W.3: 3 of 'M7 horizontal width may not be an even integer multiple of its minimum width'
+   FAIL electrical slew/func/SS: 1 pins over; worst u_slice_6/clk_core 0.09111 ns (at most 0.09)
+   FAIL levels     iac_slice: build/signoff/iac_slice/report.json says FAIL
+   FAIL record     excepted_endpoints 583 (544 recorded), exceptions 7 (6), power_mw 247.9 (253.26)
+   PASS lvs, routing, slack, corners, clocks, constrained, sdc, grid, power, placement, equiv, rtl, ...
+
+- IR drop: 1.53% (10.7 mV) at most on the top's own grid, at most 2%,
+  against 4.53% in make_signoff_1. ``make ir-levels`` on both sign-off
+  runs then read 0.758% on VDD and 1.042% on VSS over the levels (at most
+  3%): the slice's 0.62% plus the top's drop at the slices' terminals
+  (0.93 and 2.93 mV). The rows iac_top:ir and ir_levels are taken out of
+  signoff/pending.
+- Crossings: since mode func drops the setup checks of the core scan
+  inputs (scan_ports_func), the sign-off takes those ports as asynchronous.
+  An entry of scheme static for them, run on the same netlist with
+  ``--only crossings`` and its own out folder, passed (9 of 9 items, the
+  entry printed as listed with a reason and not verified).
+- DRC: the markers lie at the trunk's short steps across the preferred
+  direction, at twice the minimum width. The trunk's rule now keeps the
+  minimum width (its spacing stays doubled); this has not been through DRC.
+- Electrical: the clock pin on column 2's M3 wire; see guide_trial_1.
+- Levels: the slice's report in the working build is that of an earlier
+  run (04:53), which failed only on its record before the record was
+  renewed; the slice's sign-off was not run again here.
+- Record: the figures differ from make_signoff_1's, as the design's flow
+  has changed since; the record is renewed by a make signoff run with
+  SIGNOFF_RECORD=1.
