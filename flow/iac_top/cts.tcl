@@ -229,6 +229,8 @@ proc clock_trunk_wires {} {
 # the preferred direction: 7 markers by the trunk buffers in 470 of the top's 2,350 DRC windows (top
 # sign-off of iac_top_route_11, attempt b). The extraction gave the double width the minimum width's
 # resistance, and the tree's estimate below already takes that resistance, which the minimum width keeps.
+# The rule gives no width, so every layer keeps its minimum width (ODB-1003 names each layer).
+create_ndr -name clock_trunk -spacing {M6:M7 0.08}
 foreach net [clock_trunk_wires] {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
