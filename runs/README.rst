@@ -516,3 +516,15 @@ of global routing and the DRC count that of the detailed router.
      - 
      - slice_clock_entry_1 (a BUFx24 at the clock port holds clkbuf_0's input at 49.4 ps against 83.5 ps; the
        flow's clock count misses pins driven by a port)
+   * - slice_clock_entry_2
+     - trials outside the build from the slice's placement of make signoff (6f55f80) through route and
+       three ECO rounds
+     - +16.3
+     - 
+     - -41.4
+     - 
+     - 
+     - 
+     - slice_clock_entry_2 (a buffer of its own at the port adds about 20 ps of insertion; the roots moved to
+       the port hold their inputs at 29.2 ps, but the ECO's clock splits then took hold from -2.8 to -41.4 ps
+       and the trial was stopped; the flow's clock count now lists port-driven pins)

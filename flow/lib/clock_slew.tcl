@@ -1,7 +1,13 @@
 # Clock transition repair
 
 # List the drivers of clock pins over the design limit
+# A clock pin over the limit that a port drives has no driving cell to repair. Such pins are listed in
+# clock_slew_port_pins and printed, since a count of drivers alone passed over them: the slice's clock
+# port drove its two root buffers at 83.5 ps on estimates while its ECO counted no clock driver over the
+# limit (slice_clock_entry_1).
 proc clock_slew_drivers {} {
+  global clock_slew_port_pins
+  set clock_slew_port_pins {}
   utl::redirectStringBegin
   report_check_types -max_slew -violators
   set report [utl::redirectStringEnd]
@@ -12,13 +18,26 @@ proc clock_slew_drivers {} {
       continue
     }
     if {[get_property $pin direction] ne "output"} {
-      set pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+      set net [get_nets -quiet -of_objects $pin]
+      set pin [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {[llength $pin] == 0 && [llength [get_ports -quiet -of_objects $net]] > 0} {
+        lappend clock_slew_port_pins $name
+      }
     }
     foreach driver $pin {
       dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
     }
   }
   return [dict keys $drivers]
+}
+
+# Print the clock pins over the limit that a port drives, as the last clock_slew_drivers found them
+proc clock_slew_report_ports {} {
+  global clock_slew_port_pins clock_transition_limit
+  foreach name $clock_slew_port_pins {
+    puts "Clock slew: $name, driven by a port, is over $clock_transition_limit ps and has no cell to repair"
+  }
+  return [llength $clock_slew_port_pins]
 }
 
 # Find the next larger cell of the same family and flavour, such as BUFx16f to BUFx24
@@ -180,6 +199,7 @@ proc clock_repair_slew {passes parasitics_command split_drivers} {
     puts "Clock slew: pass $pass, [llength $drivers] drivers over $clock_transition_limit ps"
   }
   set left [llength [clock_slew_drivers]]
+  clock_slew_report_ports
   uplevel #0 [list source flow/$::env(LEVEL)/transition.tcl]
   puts "Clock slew: $sized drivers sized up, $split split, $left drivers still over $clock_transition_limit ps"
   return $left

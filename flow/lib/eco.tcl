@@ -142,12 +142,13 @@ proc eco_finish {touched_names wires_before before_values} {
   set slew_after [sta::max_slew_violation_count]
   set_max_transition $clock_transition_limit [current_design]
   set clock_drivers_after [clock_slew_drivers]
+  set clock_ports_after [clock_slew_report_ports]
   set clock_slew_after [llength $clock_drivers_after]
   set clock_repairable_after [eco_clock_repairable $clock_drivers_after]
   uplevel #0 [list source flow/$level/transition.tcl]
-  puts [format "ECO round %d after: setup %.1f ps, hold %.1f ps, %d slew violations, %d clock drivers over %d ps (before %.1f, %.1f, %d and %d)" \
-    $eco_round $setup_after $hold_after $slew_after $clock_slew_after $clock_transition_limit $setup_before $hold_before \
-    $slew_before $clock_slew_before]
+  puts [format "ECO round %d after: setup %.1f ps, hold %.1f ps, %d slew violations, %d clock drivers and %d port-driven clock pins over %d ps (before %.1f, %.1f, %d and %d)" \
+    $eco_round $setup_after $hold_after $slew_after $clock_slew_after $clock_ports_after $clock_transition_limit $setup_before \
+    $hold_before $slew_before $clock_slew_before]
   foreach corner $corner_names {
     puts [format "ECO after at the %s corner: setup %.1f ps, hold %.1f ps" $corner \
       [worst_slack -max -corner $corner] [worst_slack -min -corner $corner]]
@@ -298,11 +299,12 @@ set slew_before [sta::max_slew_violation_count]
 uplevel #0 [list source flow/$level/transition.tcl]
 set_max_transition $clock_transition_limit [current_design]
 set clock_drivers_before [clock_slew_drivers]
+set clock_ports_before [clock_slew_report_ports]
 set clock_slew_before [llength $clock_drivers_before]
 set clock_repairable_before [eco_clock_repairable $clock_drivers_before]
 uplevel #0 [list source flow/$level/transition.tcl]
-puts [format "ECO round $eco_round before: setup %.1f ps, hold %.1f ps, %d slew violations, %d clock drivers over %d ps" \
-  $setup_before $hold_before $slew_before $clock_slew_before $clock_transition_limit]
+puts [format "ECO round $eco_round before: setup %.1f ps, hold %.1f ps, %d slew violations, %d clock drivers and %d port-driven clock pins over %d ps" \
+  $setup_before $hold_before $slew_before $clock_slew_before $clock_ports_before $clock_transition_limit]
 
 set eco_clock_script flow/$level/eco_clock.tcl
 set clock_balance [expr {$eco_round == 1 && [file exists $eco_clock_script]}]
