@@ -516,6 +516,17 @@ of global routing and the DRC count that of the detailed router.
      - 
      - slice_clock_entry_1 (a BUFx24 at the clock port holds clkbuf_0's input at 49.4 ps against 83.5 ps; the
        flow's clock count misses pins driven by a port)
+   * - make_signoff_2
+     - both levels from a clean clone to GDS and views, the slice's sign-off and the own scripts in full, the
+       top's sign-off up to the session's end
+     - +41.1 slice (sign-off), +6.0 top (ECO), +6.0 flat
+     - 0
+     - +6.2 slice (sign-off), +3.0 top (ECO), +6.2 flat at FF
+     - 0
+     - 0; the top's sign-off fails electrical on 8 pins over 90 ps, its routing check did not end
+     - 
+     - make_signoff_2 (slice SIGNOFF PASS; clock tree 567.1 ps met; flat timing fails on 11 data and 16 clock
+       transitions)
    * - slice_clock_entry_2
      - trials outside the build from the slice's placement of make signoff (6f55f80) through route and
        three ECO rounds

@@ -8,18 +8,18 @@ iac_slice,bench_spread_cache_requests_per_kcycle,4000
 iac_slice,bench_spread_four_slices_requests_per_kcycle,4000
 iac_slice,bench_spread_requests_per_kcycle,4000
 iac_slice,bench_spread_window_requests_per_kcycle,4000
-iac_slice,cell_area_um2,8577.47
+iac_slice,cell_area_um2,8453.03
 iac_slice,core_area_um2,20349.5
 iac_slice,die_area_um2,20545.9
 iac_slice,excepted_endpoints,0
 iac_slice,exceptions,2
-iac_slice,hold_slack_ns,0.007256
+iac_slice,hold_slack_ns,0.00621
 iac_slice,period_ns,1.176
-iac_slice,power_mw,28.4363
-iac_slice,setup_slack_ns,0.041717
+iac_slice,power_mw,28.437
+iac_slice,setup_slack_ns,0.041073
 iac_slice,synth_cells,41719
 iac_slice,timed_endpoints,45728
-iac_slice,wire_length_um,409568
+iac_slice,wire_length_um,408284
 iac_top,bench_cache_hit_stream_ops_per_kcycle,1000
 iac_top,bench_hit_load_latency_cycles,9
 iac_top,bench_hot_texel_ops_per_kcycle,1000
