@@ -326,6 +326,89 @@ foreach inst [$block getInsts] {
 }
 set wires_before [eco_wire_prints]
 
+# Split the loads of data buffers over the transition limit that are already at their family's largest
+# size: a clone on the buffer's input takes the farther half of its loads, from their centre. The ECO of
+# make_signoff_2 left 8 pins at 91.1 to 92.7 ps on net64396, which a BUFx24 drives with 42 loads, since
+# upsizing had nothing larger and repair_design, with no wire estimate in the ECO, saw one violation.
+proc eco_split_data_drivers {} {
+  global eco_split_count eco_split_nets
+  if {![info exists eco_split_count]} {
+    set eco_split_count 0
+  }
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set report [utl::redirectStringEnd]
+  set drivers {}
+  foreach {line name} [regexp -all -inline -line {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $report] {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq "" || [llength [get_property $pin clocks]] > 0} {
+      continue
+    }
+    if {[get_property $pin direction] ne "output"} {
+      set pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    }
+    foreach driver $pin {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst_name [dict keys $drivers] {
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [$inst getMaster]
+    if {![string match BUF* [$master getName]] || [clock_larger_cell [$master getName]] ne ""} {
+      continue
+    }
+    set input [$inst findITerm A]
+    set output [$inst findITerm Y]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    lassign [$output getAvgXY] found driver_x driver_y
+    set loads {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $iterm]
+      }
+    }
+    if {[llength $loads] < 2 || [llength [[$output getNet] getBTerms]] > 0} {
+      continue
+    }
+    while {[$block findInst ecobuf_split_${eco_split_count}_] ne "NULL" || [$block findNet econet_split_${eco_split_count}_] ne "NULL"} {
+      incr eco_split_count
+    }
+    set far [lrange [lsort -real -index 0 $loads] [expr {[llength $loads] / 2}] end]
+    set x [expr {int([tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far])}]
+    set y [expr {int([tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far])}]
+    set clone [odb::dbInst_create $block $master ecobuf_split_${eco_split_count}_]
+    set net [odb::dbNet_create $block econet_split_${eco_split_count}_]
+    if {$clone eq "NULL" || $net eq "NULL"} {
+      flow_fail "could not create the split buffer ecobuf_split_${eco_split_count}_"
+    }
+    [$clone findITerm A] connect [$input getNet]
+    [$clone findITerm Y] connect $net
+    foreach load $far {
+      set iterm [lindex $load 3]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    set core [$block getCoreArea]
+    $clone setLocation [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}] \
+      [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+    $clone setPlacementStatus PLACED
+    # The buffer keeps its cell and place, so its net, which lost the far loads, is routed again by name
+    lappend eco_split_nets [[$output getNet] getName]
+    puts "ECO: $inst_name split, [llength $far] of [llength $loads] loads to ecobuf_split_${eco_split_count}_"
+    incr eco_split_count
+    incr count
+  }
+  return $count
+}
+
 # Upsize the driver of each pin over the limit to the next size of its cell and flavour
 # The pins are read from report_check_types, and the sizes from the cell names (AND3x1 to AND3x2).
 proc eco_upsize_drivers {} {
@@ -416,6 +499,10 @@ if {[info exists slew_repair_limit]} {
 for {set pass 1} {$pass <= 3 && [sta::max_slew_violation_count] > 0} {incr pass} {
   puts "ECO: upsized [eco_upsize_drivers] drivers, pass $pass, [sta::max_slew_violation_count] slew violations left"
 }
+set eco_split_nets {}
+for {set pass 1} {$pass <= 2 && [sta::max_slew_violation_count] > 0} {incr pass} {
+  puts "ECO: split [eco_split_data_drivers] buffers at their largest size, pass $pass, [sta::max_slew_violation_count] slew violations left"
+}
 if {[sta::max_slew_violation_count] > 0} {
   repair_design
 }
@@ -467,7 +554,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-foreach name $eco_clock_nets {
+foreach name [concat $eco_clock_nets $eco_split_nets] {
   set net [$block findNet $name]
   if {$net ne "NULL"} {
     dict set touched $name $net
