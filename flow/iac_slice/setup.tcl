@@ -46,6 +46,11 @@ set clock_layers {M5 M6}
 set clock_layer_script flow/iac_slice/clock_layers.tcl
 set pin_layers {M3 M5}
 
+# Clock port buffer: the tree stage drives clk_core from a buffer of this cell at the port (flow/lib/cts.tcl)
+# The port lies on the slice's south edge and the tree's root buffers up to 81 um inside, whose inputs,
+# driven from the top through the port, read 87.1 to 94.7 ps at SS in flat timing (make_signoff_3).
+set clock_port_buffer {clk_core BUFx24_ASAP7_75t_L}
+
 # Scan chains by clock, numbered as the bits of scan_in and scan_out
 set scan_chains {clk_core {0 1 2 3}}
 

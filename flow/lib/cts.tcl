@@ -15,10 +15,52 @@ flow_set_wires
 # Route trunks on M5 and M6, leaves on the signal layers below
 source $clock_layer_script
 
+# Buffer the clock port where the level names a cell for it
+# The slice's clk_core port lies on its south edge, and the tree's root buffers stand up to 81 um inside:
+# driven from the port, that wire and their inputs loaded the top's clock pin, and their inputs read 87.1 to
+# 94.7 ps at SS in flat timing (make_signoff_3). A strong buffer at the port drives the wire instead, and
+# the tree is built from its output. On the slice's extracted ECO result of slice_clock_entry_3 the buffer's
+# input read 16.0 ps and the tree's pins at most 60 ps, against 76.2 ps at the root's input before, for
+# 25.2 ps more latency to the latest register (392.4 against 367.2 ps).
+set block [ord::get_db_block]
+if {[info exists clock_port_buffer]} {
+  lassign $clock_port_buffer port_name cell_name
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    flow_fail "no clock port $port_name to buffer"
+  }
+  set master [[ord::get_db] findMaster $cell_name]
+  if {$master eq "NULL"} {
+    flow_fail "no cell $cell_name for the clock port buffer"
+  }
+  set port_net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $master clkbuf_port_$port_name]
+  set buffer_net [odb::dbNet_create $block clknet_port_$port_name]
+  $buffer_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $buffer_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffer_net
+
+  # Place it on the core's edge nearest the port, centred on the port
+  set box [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  detailed_placement
+  puts [format "Clock: %s buffered by %s at (%.1f, %.1f)" $port_name $cell_name \
+    [expr {[lindex [$buffer getLocation] 0] * 1e-3}] [expr {[lindex [$buffer getLocation] 1] * 1e-3}]]
+}
+
 # Take the memory clock pins off the clock while the tree is built
 # The tree builder would put the memories on a macro tree of their own, clocked well ahead of the
 # flip-flops that feed them. They are hung on the register tree once it is built.
-set block [ord::get_db_block]
 set memory_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
