@@ -539,3 +539,26 @@ of global routing and the DRC count that of the detailed router.
      - slice_clock_entry_2 (a buffer of its own at the port adds about 20 ps of insertion; the roots moved to
        the port hold their inputs at 29.2 ps, but the ECO's clock splits then took hold from -2.8 to -41.4 ps
        and the trial was stopped; the flow's clock count now lists port-driven pins)
+   * - make_signoff_3
+     - both levels to GDS and views on make_signoff_2's build folder (stages with unchanged inputs kept), both
+       sign-offs, the own scripts, make ir-levels and make handoff in full
+     - +41.1 slice (sign-off), +5.2 top (sign-off), +5.2 flat
+     - 0
+     - +6.2 slice (sign-off), +6.6 top (sign-off), +6.2 flat at FF
+     - 0
+     - 0; the top's sign-off fails electrical only on its stale pending row
+     - 
+     - make_signoff_3 (slice SIGNOFF PASS; the ECO's load split leaves no data pin over 90 ps; IR 1.56% top,
+       1.086% over the levels; flat timing fails on 16 clock pins over 60 ps)
+   * - slice_clock_entry_3
+     - a trial outside the build: the slice's tree stage with a BUFx24 at the clock port, route and three ECO
+       rounds
+     - +29.2
+     - 
+     - +3.1
+     - 
+     - 0
+     - 
+     - slice_clock_entry_3 (every clock pin inside the slice at most 60 ps, the port's load 16.0 ps; 25.2 ps
+       more latency, about 2.6 ps below the 595 ps insertion limit by estimate; taken into the slice's
+       settings)

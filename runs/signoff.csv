@@ -29,16 +29,16 @@ iac_top,bench_spread_cache_requests_per_kcycle,4000
 iac_top,bench_spread_four_slices_requests_per_kcycle,4000
 iac_top,bench_spread_requests_per_kcycle,4000
 iac_top,bench_spread_window_requests_per_kcycle,4000
-iac_top,cell_area_um2,13774.6
+iac_top,cell_area_um2,13564.8
 iac_top,core_area_um2,228126
 iac_top,die_area_um2,228375
-iac_top,excepted_endpoints,544
-iac_top,exceptions,6
-iac_top,hold_slack_ns,0.006674
+iac_top,excepted_endpoints,583
+iac_top,exceptions,7
+iac_top,hold_slack_ns,0.006626
 iac_top,max_delays_ns,1.176
 iac_top,period_ns,1.176
-iac_top,power_mw,253.263
-iac_top,setup_slack_ns,0.006859
+iac_top,power_mw,247.648
+iac_top,setup_slack_ns,0.00515
 iac_top,synth_cells,47779
-iac_top,timed_endpoints,78558
-iac_top,wire_length_um,1.45802e+06
+iac_top,timed_endpoints,78519
+iac_top,wire_length_um,1.4515e+06
