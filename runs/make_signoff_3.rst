@@ -199,7 +199,11 @@ After the run, the top's electrical check ran alone on the same build, with the 
 .. code-block:: text
 
    signoff run -j 8 signoff/iac_top.toml --only electrical --out build/signoff/iac_top_electrical
-   ELECTRICAL_PLACEHOLDER
+   PASS  electrical   13 of 13 items passed, 1519 s
+   SIGNOFF PARTIAL iac_top (not signed off): 1 passed; not run: lock, design, bench, ... (the other 32 checks)
+
+Every slew and capacitance item of both modes at SS, TT and FF passes. This shows only that the failed
+item was the stale row; the top has no SIGNOFF PASS until a full run gives one.
 
 Pictures
 --------
