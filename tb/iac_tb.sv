@@ -1726,9 +1726,15 @@ module iac_tb;
     endtask
 
     // Count transfers on all request ports over a window of cycles
-    task measure_rate(input int settle, input int window, input string label, output int per_kcycle);
+    // With l2_quiet set, an L2 read or write inside the window fails the run, since every texel of the stream
+    // should then be served from the window or the texel cache.
+    task measure_rate(input int settle, input int window, input string label, output int per_kcycle, input bit l2_quiet = 0);
+      longint reads_before;
+      longint writes_before;
       wait_core(settle);
       transfers_measured = 0;
+      reads_before = l2_reads_total;
+      writes_before = l2_writes_total;
       measuring = 1;
       wait_core(window);
       measuring = 0;
@@ -1737,6 +1743,17 @@ module iac_tb;
         record_error($sformatf("%s: the offered stream ran out inside the measuring window", label));
       end
       record_check($sformatf("%s: %0d transfers in %0d cycles, %0d per 1000 cycles", label, transfers_measured, window, per_kcycle));
+
+      // Check that the L2 stayed idle
+      if (!l2_quiet) begin
+        return;
+      end
+      if (l2_reads_total != reads_before || l2_writes_total != writes_before) begin
+        record_error($sformatf("%s: %0d L2 reads and %0d L2 writes while measuring, so not every texel was served from the window or the texel cache",
+                               label, l2_reads_total - reads_before, l2_writes_total - writes_before));
+      end else begin
+        record_check($sformatf("%s: no L2 traffic while measuring, every texel was served from the window or the texel cache", label));
+      end
     endtask
 
     // Evict everything of a slice from its match window
@@ -1767,8 +1784,6 @@ module iac_tb;
     // so a stream of cache hits at one per cycle shows that they bypass it.
     task check_cache_hit_stream(output int per_kcycle);
       logic [39:0] texels [64];
-      longint reads_before;
-      longint writes_before;
       for (int i = 0; i < 64; i++) begin
         texels[i] = texel_address(0, TAG_BASE ^ 28'h0B3_0000, 128 + i, i % 2);
         load_check(i % 4, texels[i]);
@@ -1778,14 +1793,7 @@ module iac_tb;
       for (int k = 0; k < 650; k++) begin
         load_check(k % 4, texels[k % 64]);
       end
-      wait_core(100);
-      reads_before = l2_reads_total;
-      writes_before = l2_writes_total;
-      measure_rate(0, 400, "S5: one slice, window misses that hit the texel cache", per_kcycle);
-      if (l2_reads_total != reads_before || l2_writes_total != writes_before) begin
-        record_error($sformatf("S5: %0d L2 reads and %0d L2 writes while measuring, so the stream was not served from the cache",
-                               l2_reads_total - reads_before, l2_writes_total - writes_before));
-      end
+      measure_rate(100, 400, "S5: one slice, window misses that hit the texel cache", per_kcycle, 1);
       if (per_kcycle < SAME_TEXEL_GOAL) begin
         record_error($sformatf("S5: cache hits on one slice reach %0d per 1000 cycles, not one per cycle, so they do not bypass the wait queue", per_kcycle));
       end else begin
@@ -1801,8 +1809,6 @@ module iac_tb;
       int cache_rate;
       int cache_atomic_rate;
       int cache_stream_rate;
-      longint reads_before;
-      longint writes_before;
       int same_rate;
       int spread_rate;
       int latency;
@@ -1838,16 +1844,7 @@ module iac_tb;
       record_step("S5: spread atomics cycling over 64 cached texels a slice, so every one misses the window");
       atomics_only = 1;
       push_spread(3400, 8, 64, 1);
-      wait_core(150);
-      reads_before = l2_reads_total;
-      writes_before = l2_writes_total;
-      measure_rate(0, 600, "spread atomics, 8 slices, window misses that hit the texel caches", cache_atomic_rate);
-      if (l2_reads_total != reads_before || l2_writes_total != writes_before) begin
-        record_error($sformatf("S5: %0d L2 reads and %0d L2 writes while measuring, so the working set was not held in the caches",
-                               l2_reads_total - reads_before, l2_writes_total - writes_before));
-      end else begin
-        record_check("S5: no L2 traffic while measuring, every atomic was served from the texel cache");
-      end
+      measure_rate(150, 600, "spread atomics, 8 slices, window misses that hit the texel caches", cache_atomic_rate, 1);
       wait_idle("spread cache atomics");
       atomics_only = 0;
 
