@@ -1169,11 +1169,15 @@ module iac_tb;
     endfunction
 
     bit atomics_only;
+    bit loads_only;
 
     function logic [3:0] random_opcode(input int unused_percent);
       int pick;
       if ($urandom_range(0, 99) < unused_percent) begin
         return 4'($urandom_range(11, 15));
+      end
+      if (loads_only) begin
+        return OP_LOAD;
       end
       pick = atomics_only ? $urandom_range(30, 99) : $urandom_range(0, 99);
       if (pick < 30) return OP_LOAD;
@@ -1591,6 +1595,7 @@ module iac_tb;
       stop_watch = 0;
       stop_seen = 0;
       atomics_only = 0;
+      loads_only = 0;
       ptb_percent = 50;
       ptb_beats_checked = 0;
       ring_pin_history = 3'b111;
@@ -1687,12 +1692,12 @@ module iac_tb;
 
     // Tests
     // Traffic helpers
-    function logic [39:0] window_texel(input int slice, input int index);
-      return texel_address(slice, TAG_BASE, 100 + index / 2, index % 2);
+    function logic [39:0] window_texel(input int slice, input int index, input logic [27:0] tag = TAG_BASE);
+      return texel_address(slice, tag, 100 + index / 2, index % 2);
     endfunction
 
-    function logic [39:0] cache_texel(input int slice, input int index);
-      return texel_address(slice, TAG_BASE, index / 2, index % 2);
+    function logic [39:0] cache_texel(input int slice, input int index, input logic [27:0] tag = TAG_BASE);
+      return texel_address(slice, tag, index / 2, index % 2);
     endfunction
 
     function logic [39:0] filler_texel(input int slice, input int index);
@@ -1705,17 +1710,54 @@ module iac_tb;
       end
     endtask
 
-    // Push spread traffic: consecutive tickets go to consecutive ports and slices
-    task push_spread(input int count, input int slice_count, input int texels_per_slice, input bit cache_set);
+    // Deal the numbers 0 to count - 1 in a random order
+    function void deal(ref int deck [$], input int count);
+      int pick;
+      int swap;
+      deck.delete();
+      for (int k = 0; k < count; k++) begin
+        deck.push_back(k);
+      end
+      for (int k = count - 1; k > 0; k--) begin
+        pick = $urandom_range(0, k);
+        swap = deck[k];
+        deck[k] = deck[pick];
+        deck[pick] = swap;
+      end
+    endfunction
+
+    // Push spread traffic
+    // In turn, consecutive tickets go to consecutive ports and slices, and each slice walks its texels in order.
+    // With random_groups, each group of four tickets takes the four ports in a random order, each run of
+    // slice_count tickets takes every slice once in a random order, and every request picks a texel of its
+    // slice at random.
+    task push_spread(input int count, input int slice_count, input int texels_per_slice, input bit cache_set,
+                     input bit random_groups = 0, input logic [27:0] tag = TAG_BASE);
+      int port;
       int slice;
       int index [8];
+      int port_deck [$];
+      int slice_deck [$];
       for (int s = 0; s < 8; s++) begin
         index[s] = $urandom_range(0, texels_per_slice - 1);
       end
       for (int i = 0; i < count; i++) begin
-        slice = int'(next_sequence % 32'(slice_count));
-        index[slice] = (index[slice] + 1) % texels_per_slice;
-        push_random(int'(next_sequence % 4), cache_set ? cache_texel(slice, index[slice]) : window_texel(slice, index[slice]), 0);
+        if (random_groups) begin
+          if (port_deck.size() == 0) begin
+            deal(port_deck, 4);
+          end
+          if (slice_deck.size() == 0) begin
+            deal(slice_deck, slice_count);
+          end
+          port = port_deck.pop_front();
+          slice = slice_deck.pop_front();
+          index[slice] = $urandom_range(0, texels_per_slice - 1);
+        end else begin
+          port = int'(next_sequence % 4);
+          slice = int'(next_sequence % 32'(slice_count));
+          index[slice] = (index[slice] + 1) % texels_per_slice;
+        end
+        push_random(port, cache_set ? cache_texel(slice, index[slice], tag) : window_texel(slice, index[slice], tag), 0);
       end
     endtask
 
@@ -1802,6 +1844,49 @@ module iac_tb;
       wait_idle("S5 stream");
     endtask
 
+    // Spread traffic on cached texels picked at random from a working set larger than the window
+    // Texel i of a slice sits in bank i mod 2 of set i / 2 under one tag. After the warm operation on each texel,
+    // the window holds 24 texels of each slice and the texel cache the rest, so most operations miss the window
+    // and hit the cache, and the others hit the window shortly after a miss.
+    task measure_random_cache_spread(input string label, input int slice_count, input int texels_per_slice, input logic [27:0] tag,
+                                     input logic [3:0] warm_opcode, input bit atomics, input int seed, output int per_kcycle);
+      logic [39:0] address;
+      int goal;
+
+      // Fix the stimulus of this run apart from the runs before it
+      void'($urandom(seed));
+
+      // Warm every texel with one operation
+      // Bank 0 of every set goes first, because a slice holds a cache miss while a read of its set is pending,
+      // and the two texels of a set one after the other would wait out the L2 latency for each set.
+      record_step($sformatf("%s: one %s on each of the %0d texels of each slice", label, opcode_name(warm_opcode), texels_per_slice));
+      for (int bank = 0; bank < 2; bank++) begin
+        for (int i = bank; i < texels_per_slice; i += 2) begin
+          for (int s = 0; s < slice_count; s++) begin
+            address = cache_texel(s, i, tag);
+            push_operation($urandom_range(0, 3), address, warm_opcode, random_operand(warm_opcode, address));
+          end
+        end
+      end
+      wait_idle({label, " warm"});
+
+      // Stream and measure
+      // The stream outlasts the settling time and the window by about 300 cycles at the goal's rate.
+      goal = SPREAD_GOAL * (slice_count < 4 ? slice_count : 4) / 4;
+      atomics_only = atomics;
+      loads_only = !atomics;
+      push_spread(goal * 1600 / 1000, slice_count, texels_per_slice, 1, 1, tag);
+      measure_rate(300, 1000, label, per_kcycle, 1);
+      if (per_kcycle < goal) begin
+        record_error($sformatf("%s: %0d requests per 1000 cycles, below the specification's %0d", label, per_kcycle, goal));
+      end else begin
+        record_check($sformatf("%s: %0d requests per 1000 cycles meets %0d", label, per_kcycle, goal));
+      end
+      wait_idle(label);
+      atomics_only = 0;
+      loads_only = 0;
+    endtask
+
     // Workload with the three figures
     task test_workload();
       int window_rate;
@@ -1809,6 +1894,13 @@ module iac_tb;
       int cache_rate;
       int cache_atomic_rate;
       int cache_stream_rate;
+      int random_load_rate;
+      int random_dirty_load_rate;
+      int random_atomic_rate;
+      int random_dirty_atomic_rate;
+      int random_eight_slice_rate;
+      int random_stream_rate;
+      int spread_rates [$];
       int same_rate;
       int spread_rate;
       int latency;
@@ -1851,6 +1943,21 @@ module iac_tb;
       // Stream cache hits into one slice
       check_cache_hit_stream(cache_stream_rate);
 
+      // Measure spread traffic on cached texels picked at random, so that some hit the window
+      set_l2(20, 60, 1, 2);
+      measure_random_cache_spread("spread LOADs, 4 slices, 96 clean cached texels a slice at random", 4, 96, TAG_BASE ^ 28'h0C1_0000, OP_LOAD, 0, 11,
+                                  random_load_rate);
+      measure_random_cache_spread("spread LOADs, 4 slices, 96 dirty cached texels a slice at random", 4, 96, TAG_BASE ^ 28'h0C2_0000, OP_ADD, 0, 12,
+                                  random_dirty_load_rate);
+      measure_random_cache_spread("spread atomics, 4 slices, 96 clean cached texels a slice at random", 4, 96, TAG_BASE ^ 28'h0C3_0000, OP_LOAD, 1, 13,
+                                  random_atomic_rate);
+      measure_random_cache_spread("spread atomics, 4 slices, 96 dirty cached texels a slice at random", 4, 96, TAG_BASE ^ 28'h0C4_0000, OP_ADD, 1, 14,
+                                  random_dirty_atomic_rate);
+      measure_random_cache_spread("spread LOADs, 8 slices, 64 clean cached texels a slice at random", 8, 64, TAG_BASE ^ 28'h0C5_0000, OP_LOAD, 0, 15,
+                                  random_eight_slice_rate);
+      measure_random_cache_spread("LOAD stream, slice 0, 96 clean cached texels at random", 1, 96, TAG_BASE ^ 28'h0C6_0000, OP_LOAD, 0, 16,
+                                  random_stream_rate);
+
       // Measure the load hit latency
       latency = 0;
       for (int p = 0; p < 4; p++) begin
@@ -1867,23 +1974,27 @@ module iac_tb;
       end
 
       // Report the figures
-      spread_rate = window_rate;
-      if (cache_rate < spread_rate) begin
-        spread_rate = cache_rate;
-      end
-      if (four_slice_rate < spread_rate) begin
-        spread_rate = four_slice_rate;
-      end
-      if (cache_atomic_rate < spread_rate) begin
-        spread_rate = cache_atomic_rate;
+      spread_rates = '{window_rate, four_slice_rate, cache_rate, cache_atomic_rate, random_load_rate, random_dirty_load_rate,
+                       random_atomic_rate, random_dirty_atomic_rate, random_eight_slice_rate};
+      spread_rate = spread_rates[0];
+      foreach (spread_rates[i]) begin
+        if (spread_rates[i] < spread_rate) begin
+          spread_rate = spread_rates[i];
+        end
       end
       $display("FIGURE spread_window_requests_per_kcycle %0d", window_rate);
       $display("FIGURE spread_four_slices_requests_per_kcycle %0d", four_slice_rate);
       $display("FIGURE spread_cache_requests_per_kcycle %0d", cache_rate);
       $display("FIGURE spread_cache_atomic_requests_per_kcycle %0d", cache_atomic_rate);
+      $display("FIGURE spread_cache_random_requests_per_kcycle %0d", random_load_rate);
+      $display("FIGURE spread_cache_random_dirty_requests_per_kcycle %0d", random_dirty_load_rate);
+      $display("FIGURE spread_cache_random_atomic_requests_per_kcycle %0d", random_atomic_rate);
+      $display("FIGURE spread_cache_random_atomic_dirty_requests_per_kcycle %0d", random_dirty_atomic_rate);
+      $display("FIGURE spread_cache_random_eight_slices_requests_per_kcycle %0d", random_eight_slice_rate);
       $display("FIGURE spread_requests_per_kcycle %0d", spread_rate);
       $display("FIGURE same_texel_ops_per_kcycle %0d", same_rate);
       $display("FIGURE cache_hit_stream_ops_per_kcycle %0d", cache_stream_rate);
+      $display("FIGURE cache_random_stream_ops_per_kcycle %0d", random_stream_rate);
       $display("FIGURE hit_load_latency_cycles %0d", latency);
       if (spread_rate < SPREAD_GOAL) begin
         record_error($sformatf("spread traffic reaches %0d requests per 1000 cycles, below the specification's %0d", spread_rate, SPREAD_GOAL));
