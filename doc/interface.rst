@@ -72,7 +72,7 @@ it works again from edge 1.
    * - Port
      - Behaviour from the cycle after edge *r* until the domain has left reset
    * - ``shd_reqN_ready``
-     - Held at 0. It rises within eight cycles after edge 0 when nothing
+     - Held at 0. It is sampled high at edge 8 at the latest when nothing
        else holds it.
    * - ``shd_rspN_valid``
      - 0
@@ -97,6 +97,8 @@ to its reset value, and the ticket tracker starts again at ticket 0.
 The outputs are undefined from power-up until the first reset of each domain,
 because the registers have no defined power-up value. Hold ``rst_core_n`` and
 ``rst_ring_n`` low from power-up, and the rules above apply from edge *r* + 1.
+At power-up, run both clocks, and keep ``rst_core_n`` low until
+``rst_ring_n`` has been sampled low at two rising edges of ``clk_ring``.
 
 Reset of the ring domain
 ------------------------
@@ -563,11 +565,12 @@ and later sends an answer. Every other flit is forwarded to ``ring_out``
 unchanged, exactly one cycle later.
 
 An answer carries the write, node and register fields of its request and has
-acknowledge set. Its data is the register's value for a read and the written
-data for a write, and its error bit is 0. A forwarded flit has priority over
-an answer, which waits for the first cycle in which nothing is forwarded. On
-an idle ring, the answer leaves within 16 cycles of ``clk_ring`` after the
-request was sampled.
+acknowledge set. For a read its data is the register's value, and for a write
+it is the data field of the write request, all 32 bits. Its error bit is 0.
+A forwarded flit has priority over an answer, which waits for the first cycle
+in which nothing is forwarded. On an idle ring, if the request is sampled at
+edge *s*, ``ring_out_valid`` is sampled high with the answer at edge *s* + 16
+at the latest.
 
 An answer has its error bit set and data 0, and the access has no effect, in
 each of these cases:
@@ -575,12 +578,15 @@ each of these cases:
 * the register number is not in the register map,
 * the request writes a read-only register,
 * the core domain is in reset, or
-* an earlier request to this node has not been answered yet.
+* the node is busy with an earlier request.
 
-The ring master keeps at most one request outstanding for each node. A
-second request that arrives while the node is busy is answered with an error
-without waiting, and the first request still gets its own answer. The two
-answers can leave in either order.
+The ring master keeps at most one request outstanding for each node. Once
+the node has taken a request, a further request sampled at an edge at which
+``ring_out_valid`` already carries the answer to the earlier request, or
+later, is taken. One sampled earlier is refused as busy. The error answer
+takes the request's place on the ring and leaves one cycle later, as a
+forwarded flit does. The earlier request still gets its own answer, which
+leaves after the error answer.
 
 Registers
 ---------
@@ -747,8 +753,8 @@ order.
    * - L2 reads answered out of order
      - Allowed. The id routes each response.
    * - Ring request while the node is busy
-     - Answered at once with an error and data 0. The earlier request is not
-       affected, and the two answers can leave in either order.
+     - Answered with an error and data 0, as given in `Node behaviour`_. The
+       earlier request is not affected.
    * - Ring answer and a flit to forward in one cycle
      - The flit is forwarded and the answer waits.
    * - Write to DUP_COUNT and a duplicate in one cycle
@@ -773,8 +779,8 @@ order.
        afterwards.
    * - Ring access during a core reset
      - Answered with an error and data 0. An access that overlaps the start
-       or the end of the reset by a few cycles may be answered either way,
-       but it is always answered.
+       or the end of the reset by up to four cycles of ``clk_ring`` may be
+       answered either way, but it is always answered.
    * - Ring reset alone
      - As described in `Reset of the ring domain`_. The datapath keeps
        running and the registers keep their values.

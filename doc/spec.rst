@@ -250,8 +250,10 @@ L2 ports
 
 Each L2 port serves four slices, each with four requests queued at the
 arbiter, so 16 request credits let a port pass on every queued request
-without waiting. They also sustain one request per cycle on a port as long
-as the L2 returns each credit within 16 cycles of taking the request. The 8
+without waiting. The block's part of the request credit loop is four cycles
+(grant register, request output register, credit input register, counter),
+so the 16 credits sustain one request per cycle on a port as long as the L2
+returns each credit within 12 cycles of taking the request. The 8
 response credits cover the response loop. The block's part of that loop is
 four cycles (input register, response buffer, forward to the slice lane,
 credit output register), which leaves four cycles for the L2 to take the
