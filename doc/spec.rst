@@ -85,6 +85,9 @@ the eight slices, the logic that they share and the pass-through pipeline.
      - ``iac_wait_queue``
      - Operations queued behind an entry whose L2 read is pending, linked per
        entry
+   * - Write-back buffer
+     - ``iac_writeback_buffer``
+     - Eight dirty victims on their way to a bank or to the L2
    * - L2 interface
      - ``iac_slice_l2``
      - Fill and write-back requests, response capture
@@ -255,8 +258,8 @@ without waiting. The block's part of the request credit loop is four cycles
 so the 16 credits sustain one request per cycle on a port as long as the L2
 returns each credit within 12 cycles of taking the request. The 8
 response credits cover the response loop. The block's part of that loop is
-four cycles (input register, response buffer, forward to the slice lane,
-credit output register), which leaves four cycles for the L2 to take the
+two cycles (input register, credit output register), since the credit leaves
+as the response is captured, which leaves six cycles for the L2 to take the
 credit and launch the next response (an estimate of the L2's side).
 
 Requests for one texel always use one port, because address bit 0 selects
@@ -330,9 +333,10 @@ Slice
 A slice receives at most one request per cycle from its lane tap. The
 requests enter the input buffer, which is bypassed when it is empty, and then
 pass the stages below. An operation that hits the window goes from select
-straight to execute. An operation that misses the window takes a victim in
-select and passes lookup and decision before it executes or, on a cache
-miss, joins the wait queue.
+straight to execute, or through the two-entry hit buffer while execute is
+taken. An operation that misses the window takes a victim in select and
+passes lookup and decision before it executes or, on a cache miss, joins the
+wait queue.
 
 .. list-table:: Slice pipeline
    :header-rows: 1
@@ -346,8 +350,9 @@ miss, joins the wait queue.
      - The address is compared with every window entry and with the
        operation in select. The hit vector is registered before it fans out.
    * - Select and read
-     - The hit vector becomes an entry index, and the entry's value is read.
-       A miss allocates an entry and launches the tag and bank read.
+     - The hit vector becomes an entry index. A hit reads the entry's value
+       as it goes to execute, from select or from the hit buffer. A miss
+       allocates an entry and launches the tag and bank read.
    * - Lookup
      - Window misses only. The tag and bank outputs are registered.
    * - Decision
@@ -387,10 +392,20 @@ These rules keep one texel in one entry and every operation in ticket order.
    operations still to replay waits in select until the replay has ended.
 #. When the wait queue is full, an operation that would join it holds the
    input buffer until a place is free.
+#. Operations reach execute, or the wait queue, in the order in which they
+   left select, and a replay goes ahead of them. A window hit behind a miss
+   that is still in lookup or decision waits in the hit buffer, so that
+   select takes an operation in every cycle. From a window miss on, every
+   window hit waits until two cycles after it left select, as a miss does,
+   until the slice has been idle for three cycles. Every operation then
+   executes three cycles after select, and the responses of one dispatch
+   leave the slices together. The head of the buffer joins the wait queue
+   when its entry's L2 read is pending, and waits while its entry has queued
+   operations. A hit waits in select while the buffer is full.
 #. An entry with an operation in execute (including one that waits for a
-   response slot), with a replay in flight, with queued operations or with a
-   pending fill is never chosen as a victim.
-   Select stalls when no other entry can be taken.
+   response slot), with a hit in the hit buffer, with a replay in flight,
+   with queued operations or with a pending fill is never chosen as a
+   victim. Select stalls when no other entry can be taken.
 
 The forwarding loop of rule 3 is the execute stage. One 32-bit add or
 compare and the bypass mux must fit in a cycle. At the period of 1,176 ps,
@@ -418,11 +433,12 @@ stage, or when a refill of its set makes the first read stale.
 A window miss is handled by these rules.
 
 #. The slice allocates a free entry, or else the least recently used entry
-   that rule 7 above allows.
+   that rule 8 above allows.
 #. A dirty victim is written back to its bank when its cache line is valid
    and holds the victim's tag, and straight to the L2 otherwise. This check
-   must not read the tag SRAM. The lookup of the missing texel waits until
-   that write-back has left.
+   must not read the tag SRAM. A lookup whose own line has a write-back
+   buffered launches only as that write-back is written, and takes the
+   written data in place of the bank's output.
 #. On a cache hit, the entry is filled from the bank in three cycles. The
    dirty bit moves from the cache line to the window entry and the line
    becomes clean, so exactly one copy is responsible for the write-back.
@@ -452,19 +468,39 @@ uses one port.
 
 Rule 2 keeps a later refill of the same line from being overwritten, since a
 victim whose line now holds another tag goes to the L2 and stays on its own
-L2 port. Note that an atomic whose texel misses the window and hits the cache
-needs two bank accesses when its victim is dirty, a read of its own texel and
-a write of the victim. At one operation per cycle, the two must fall in
-different banks or the slice stalls.
+L2 port. Note that an operation whose texel misses the window and hits the
+cache needs two bank accesses when its victim is dirty, a read of its own
+texel and a write of the victim. The write-back buffer holds eight victims,
+each a different texel, so they can leave in any order. Each cycle it offers
+the lowest entry whose bank the operation in select does not read, and the
+write is made when that bank is free. A full buffer forces its offered entry
+out, and the slice stalls only when every entry is in the bank that the
+lookup reads.
 
 Spread traffic must reach four requests per cycle on texels in the cache as
 well as in the window. Operations that hit the cache therefore never pass
 through the single-port wait-queue SRAM, the cache fills of successive misses
 overlap, and the slice takes one such operation per cycle. The SRAM wait
-queue serves L2 misses only. How the RTL reaches this (for example by
-looking up the tag for every operation as it enters, or by carrying cache-hit
-operations in a register pipeline matched to the fill latency) is an
-implementation choice, described in the RTL.
+queue serves L2 misses only. A window hit could reach execute one cycle
+after select, and a cache hit reaches it three cycles after, so the two
+would meet at execute whenever a hit follows a miss by one or two cycles.
+Rule 7 of the pipeline rules keeps them in select order at one latency
+instead, so that the decision stage never waits and the lookup behind it
+never has to read again. Two hits at most wait at a time, which the two
+entries of the hit buffer hold.
+
+At four requests per cycle, each slice takes one request and gives one
+response in every cycle, and so does each shader port. A slice that loses a
+cycle falls one cycle behind the others for good, and its responses then
+meet those of another slice at a shader port. The response slots of a slice
+leave in order, and four slots cover exactly the four-cycle credit loop, so
+a response that waits a cycle for its port stops its slice's execute stage
+for a cycle. Such a stall spreads to the other slices through the dispatch,
+and the block settles below four requests per cycle. The block therefore
+holds four requests per cycle only while no slice loses a cycle. A single
+lost cycle, such as a dirty victim that finds the write-back buffer full,
+takes it to about 2,700 requests per 1,000 cycles on the testbench's random
+cached-texel traffic, which misses the specification's rate.
 
 Wait queue
 ----------
@@ -712,7 +748,12 @@ Slice outline
 -------------
 
 The slice area is the standard-cell area after scan swap plus the 3,545 um2
-of macros, divided by the starting utilization of 0.52. With the first estimate
+of macros, divided by the starting utilization. The plan below used 0.52.
+The flow sets 0.58, which keeps the slice at the outline of 100.656 by
+204.120 um that the RTL of the first layouts gave at 0.52, after the hit
+buffer, the operation order and the eight-entry write-back buffer took the
+cells after scan swap from 6,997 to 8,209 um2. The top's outline then stays
+within the specification's die area of 230,000 um2. With the first estimate
 above, each flip-flop becomes a scan flip-flop of 0.3645 um2 and the other
 cells average 0.09 um2:
 
@@ -923,9 +964,14 @@ straps that cross the slice elsewhere carry almost none of it. The top's own
 cells take 21.0 mW, which is 30.0 mA, most of it in the spine. The eight
 slices and the top draw 361.8 mA on each rail.
 
-The SoC's bumps stand in a row of each rail every 50 um, the two rails' rows
-25 um apart, with a bump on every M9 strap of the rail in its row. The bump
-columns are therefore the M9 pairs, half a column (56.16 um) apart.
+The SoC's bump map is not known, so the analysis assumes a regular
+flip-chip array: bumps 150 um apart in both directions, centred on the die,
+with VDD and VSS alternating like a checkerboard. On the die of 460.9 by
+495.5 um this gives three rows of three bumps, five of VDD and four of VSS.
+The package's redistribution layer takes each bump to the nearest M9 strap
+of its rail, which it meets over 16 um at the bump's height.
+scripts/top_power_sources.tcl writes these feed points from the top's
+floorplan.
 
 Straps and vias
 ---------------

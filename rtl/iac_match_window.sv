@@ -31,9 +31,10 @@ module iac_match_window
   input  logic [WINDOW_DEPTH-1:0] read_select,
   output logic [DATA_WIDTH-1:0] read_value,
 
-  // Address read
+  // Address and value read of a write-back
   input  logic [WINDOW_DEPTH-1:0] address_select,
   output logic [SLICE_ADDR_WIDTH-1:0] read_address,
+  output logic [DATA_WIDTH-1:0] spill_value,
 
   // Allocation of the victim for a lookup
   input  logic allocate,
@@ -173,11 +174,13 @@ module iac_match_window
     end
   end
 
-  // Read the address
+  // Read the address and value of a write-back
   always_comb begin
     read_address = '0;
+    spill_value = '0;
     for (int i = 0; i < DEPTH; i++) begin
       read_address = read_address | ({SLICE_ADDR_WIDTH{address_select[i]}} & address[i]);
+      spill_value = spill_value | ({DATA_WIDTH{address_select[i]}} & value[i]);
     end
   end
 

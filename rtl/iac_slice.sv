@@ -48,6 +48,9 @@ module iac_slice
   localparam int INDEX_WIDTH = $clog2(DEPTH);
   localparam int SET_WIDTH = $clog2(CACHE_SETS);
   localparam int CREDIT_WIDTH = $clog2(RESPONSE_SLOTS + 1);
+  localparam int HIT_BUFFER_DEPTH = 2;
+  localparam int ORDER_DEPTH = HIT_BUFFER_DEPTH + 2;
+  localparam int ORDER_COUNT_WIDTH = $clog2(ORDER_DEPTH + 1);
 
   typedef enum logic [2:0] {
     FLUSH_RUN,
@@ -118,13 +121,44 @@ module iac_slice
   logic victim_dirty;
   logic victim_cached;
   logic execute_open;
+  logic decide_claims;
   logic go_hit_execute;
   logic go_hit_enqueue;
+  logic go_hit_buffer;
   logic go_launch;
   logic launch_request;
   logic launch_grant;
   logic select_leaves;
   logic select_enable;
+
+  // Hit buffer
+  logic [HIT_BUFFER_DEPTH-1:0] hit_buffer_valid;
+  logic [HIT_BUFFER_DEPTH-1:0] hit_buffer_aged;
+  logic [INDEX_WIDTH-1:0] hit_buffer_entry [HIT_BUFFER_DEPTH];
+  logic [OPCODE_WIDTH-1:0] hit_buffer_opcode [HIT_BUFFER_DEPTH];
+  logic [DATA_WIDTH-1:0] hit_buffer_operand [HIT_BUFFER_DEPTH];
+  logic [1:0] hit_buffer_port [HIT_BUFFER_DEPTH];
+  logic [TAG_WIDTH-1:0] hit_buffer_tag [HIT_BUFFER_DEPTH];
+  logic [DEPTH-1:0] hit_buffer_head_vector;
+  logic hit_buffer_head_free;
+  logic hit_buffer_head_pending;
+  logic hit_buffer_to_execute;
+  logic hit_buffer_to_queue;
+  logic hit_buffer_pop;
+  logic hit_buffer_room;
+  logic hit_buffer_take_new;
+  logic hit_buffer_take_next;
+  logic hit_buffer_tail_take_new;
+
+  // Order of the operations between select and execute
+  logic [ORDER_DEPTH-1:0] order_miss;
+  logic [ORDER_COUNT_WIDTH-1:0] order_count;
+  logic order_empty;
+  logic order_head_miss;
+  logic order_push;
+  logic order_pop;
+  logic paced;
+  logic [1:0] quiet_cycles;
 
   // Lookup stage, one cycle after the tag and bank read
   logic lookup_valid;
@@ -176,6 +210,7 @@ module iac_slice
   logic [DATA_WIDTH-1:0] read_value;
   logic [DEPTH-1:0] address_select;
   logic [SLICE_ADDR_WIDTH-1:0] read_address;
+  logic [DATA_WIDTH-1:0] spill_value;
 
   // Wait queue
   logic enqueue_ready;
@@ -204,6 +239,7 @@ module iac_slice
   logic [DATA_WIDTH-1:0] handler_data;
   logic [INDEX_WIDTH-1:0] handler_entry;
   logic cache_writeback_grant;
+  logic cache_writeback_forced;
   logic cache_flush_done;
 
   // L2 interface
@@ -352,26 +388,146 @@ module iac_slice
   assign victim_cached = |(victim_vector & cached_vector);
 
   // Decide the operation in select
-  // A replay takes execute first and the decision stage next, so a hit in select waits while either holds
-  // an operation. A hit on an entry whose lookup is still in flight waits until the lookup has decided.
+  // A replay takes execute first and a cache hit in the decision stage next. A window hit that can't go to
+  // execute moves into the hit buffer, so that select takes a new operation in every cycle while a miss
+  // ahead of it decides. A hit goes straight to execute or to the wait queue only while the buffer is
+  // empty, which keeps the hits in order. A hit on an entry with queued operations still to replay waits
+  // in select until the replay has ended.
   assign execute_open = execute_free && !replay_valid;
+  assign decide_claims = decide_valid && decide_ready && decide_hit && order_head_miss;
   assign go_hit_execute = select_valid && select_hit && !entry_filling && !entry_pending && !entry_queued
-      && execute_open && !decide_valid;
-  assign go_hit_enqueue = select_valid && select_hit && entry_pending && enqueue_ready && !decide_valid;
+      && execute_open && order_empty && !paced;
+  assign go_hit_enqueue = select_valid && select_hit && entry_pending && enqueue_ready && order_empty;
+  assign go_hit_buffer = select_valid && select_hit && !entry_queued && !go_hit_execute && !go_hit_enqueue
+      && hit_buffer_room;
 
   // Launch the tag and bank read of a window miss
-  // A dirty victim needs room in the write-back buffer and the entry read ports, which a refill and a
-  // replay take first. The read waits while a write-back of the same set is buffered, so that it sees
-  // that texel.
+  // A dirty victim needs room in the write-back buffer and the entry address port, which a refill takes
+  // first. A write-back into the line of the missing texel is offered first and forced out, and the read
+  // launches with it and takes its data.
   assign launch_request = select_miss && victim_valid
-      && (!victim_dirty || (!writeback_full && !fill_valid && !replay_valid))
-      && !select_writeback_conflict && lookup_sure;
+      && (!victim_dirty || (!writeback_full && !fill_valid))
+      && (!select_writeback_conflict || cache_writeback_forced) && lookup_sure;
   assign go_launch = launch_request && launch_grant;
-  assign select_leaves = go_hit_execute || go_hit_enqueue || go_launch;
+  assign select_leaves = go_hit_execute || go_hit_enqueue || go_hit_buffer || go_launch;
+
+  // Hit buffer
+  // The head goes to execute once its entry has decided and holds no queued operation, or joins the wait
+  // queue when the entry's L2 read is pending. Its value is read from the entry as it goes to execute.
+  assign hit_buffer_head_vector = entry_vector_of(hit_buffer_entry[0]);
+  assign hit_buffer_head_free = !(|(hit_buffer_head_vector & (filling_vector | pending_vector
+      | nonempty_vector)));
+  assign hit_buffer_head_pending = |(hit_buffer_head_vector & pending_vector);
+  assign hit_buffer_to_execute = hit_buffer_valid[0] && !order_head_miss && hit_buffer_head_free && execute_open
+      && (!paced || hit_buffer_aged[0]);
+  assign hit_buffer_to_queue = hit_buffer_valid[0] && !order_head_miss && hit_buffer_head_pending && enqueue_ready;
+  assign hit_buffer_pop = hit_buffer_to_execute || hit_buffer_to_queue;
+  assign hit_buffer_room = !hit_buffer_valid[HIT_BUFFER_DEPTH-1] || hit_buffer_pop;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      hit_buffer_valid <= '0;
+    end else begin
+      case ({go_hit_buffer, hit_buffer_pop})
+        2'b01: hit_buffer_valid <= {1'b0, hit_buffer_valid[1]};
+        2'b10: hit_buffer_valid <= hit_buffer_valid[0] ? 2'b11 : 2'b01;
+        2'b11: hit_buffer_valid <= {hit_buffer_valid[1], 1'b1};
+        default: hit_buffer_valid <= hit_buffer_valid;
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (hit_buffer_take_new) begin
+      hit_buffer_aged[0] <= 1'b0;
+    end else begin
+      hit_buffer_aged[0] <= 1'b1;
+    end
+    if (hit_buffer_tail_take_new) begin
+      hit_buffer_aged[1] <= 1'b0;
+    end else begin
+      hit_buffer_aged[1] <= 1'b1;
+    end
+  end
+
+  assign hit_buffer_take_new = go_hit_buffer
+      && (!hit_buffer_valid[0] || (hit_buffer_pop && !hit_buffer_valid[1]));
+  assign hit_buffer_take_next = hit_buffer_pop && hit_buffer_valid[1];
+  assign hit_buffer_tail_take_new = go_hit_buffer && hit_buffer_valid[0]
+      && (!hit_buffer_pop || hit_buffer_valid[1]);
+
+  always_ff @(posedge clk_core) begin
+    if (hit_buffer_take_new) begin
+      hit_buffer_entry[0] <= entry_index;
+      hit_buffer_opcode[0] <= select_opcode;
+      hit_buffer_operand[0] <= select_operand;
+      hit_buffer_port[0] <= select_port;
+      hit_buffer_tag[0] <= select_tag;
+    end else if (hit_buffer_take_next) begin
+      hit_buffer_entry[0] <= hit_buffer_entry[1];
+      hit_buffer_opcode[0] <= hit_buffer_opcode[1];
+      hit_buffer_operand[0] <= hit_buffer_operand[1];
+      hit_buffer_port[0] <= hit_buffer_port[1];
+      hit_buffer_tag[0] <= hit_buffer_tag[1];
+    end
+    if (hit_buffer_tail_take_new) begin
+      hit_buffer_entry[1] <= entry_index;
+      hit_buffer_opcode[1] <= select_opcode;
+      hit_buffer_operand[1] <= select_operand;
+      hit_buffer_port[1] <= select_port;
+      hit_buffer_tag[1] <= select_tag;
+    end
+  end
 
   always_ff @(posedge clk_core) begin
     if (select_leaves) begin
       previous_index <= select_hit ? entry_index : victim_index;
+    end
+  end
+
+  // Keep the operations in select order on their way to execute
+  // A window miss passes lookup and decision, and a window hit behind it waits in the hit buffer, so that every
+  // operation reaches execute or the wait queue in the order in which it left select. Under load each
+  // operation then executes three cycles after select, the same in every slice, and the responses of one
+  // dispatch leave the slices together.
+  assign order_empty = (order_count == '0);
+  assign order_head_miss = !order_empty && order_miss[0];
+  assign order_push = go_launch || go_hit_buffer;
+  assign order_pop = order_head_miss ? decide_leaves : hit_buffer_pop;
+
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      order_count <= '0;
+    end else begin
+      order_count <= order_count + ORDER_COUNT_WIDTH'(order_push) - ORDER_COUNT_WIDTH'(order_pop);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    for (int k = 0; k < ORDER_DEPTH; k++) begin
+      if (order_push && (ORDER_COUNT_WIDTH'(k) == order_count - ORDER_COUNT_WIDTH'(order_pop))) begin
+        order_miss[k] <= go_launch;
+      end else if (order_pop && (k < ORDER_DEPTH - 1)) begin
+        order_miss[k] <= order_miss[k + 1];
+      end
+    end
+  end
+
+  // Pace window hits to the lookup's latency while misses flow
+  // From a window miss on, a window hit also reaches execute two cycles after it leaves select, until the
+  // slice has been idle for three cycles. Every operation then keeps one latency, so a cycle without a
+  // request leaves a slice in step with the others.
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n) begin
+      paced <= 1'b0;
+      quiet_cycles <= '0;
+    end else begin
+      quiet_cycles <= (!select_valid && order_empty) ? ((quiet_cycles == 2'd3) ? 2'd3 : quiet_cycles + 2'd1) : 2'd0;
+      if (go_launch) begin
+        paced <= 1'b1;
+      end else if (quiet_cycles == 2'd2) begin
+        paced <= 1'b0;
+      end
     end
   end
 
@@ -445,8 +601,8 @@ module iac_slice
   end
 
   assign miss_ok = !decide_blocked && !decide_writeback_conflict && handler_idle && enqueue_ready;
-  assign decide_to_execute = decide_valid && decide_ready && decide_hit && execute_open;
-  assign decide_to_miss = decide_valid && decide_ready && !decide_hit && miss_ok;
+  assign decide_to_execute = decide_claims && execute_open;
+  assign decide_to_miss = decide_valid && decide_ready && !decide_hit && miss_ok && order_head_miss;
   assign decide_leaves = decide_to_execute || decide_to_miss;
   assign retag = decide_to_miss && decide_retag;
 
@@ -465,20 +621,24 @@ module iac_slice
     if (replay_active) begin
       victim_blocked = victim_blocked | entry_vector_of(replay_entry);
     end
+    for (int k = 0; k < HIT_BUFFER_DEPTH; k++) begin
+      if (hit_buffer_valid[k]) begin
+        victim_blocked = victim_blocked | entry_vector_of(hit_buffer_entry[k]);
+      end
+    end
   end
 
   // Share the entry read ports
+  // The value port feeds execute. A write-back reads its value through the address port, beside its address.
   assign flush_window = (flush_state == FLUSH_WINDOW);
 
   always_comb begin
     if (replay_valid) begin
       read_select = entry_vector_of(replay_entry);
-    end else if (flush_window) begin
-      read_select = entry_vector_of(flush_index);
+    end else if (hit_buffer_valid[0]) begin
+      read_select = hit_buffer_head_vector;
     end else if (select_valid && select_hit) begin
       read_select = entry_vector;
-    end else if (select_valid) begin
-      read_select = victim_vector;
     end else begin
       read_select = '0;
     end
@@ -518,6 +678,7 @@ module iac_slice
     .read_value(read_value),
     .address_select(address_select),
     .read_address(read_address),
+    .spill_value(spill_value),
     .allocate(go_launch),
     .allocate_addr(select_addr),
     .resolve_hit(decide_to_execute),
@@ -536,13 +697,13 @@ module iac_slice
 
   // Wait queue
   // A miss in the decision stage queues its operation ahead of any later operation for the entry, which
-  // waits in select until the decision.
-  assign enqueue = decide_to_miss || go_hit_enqueue;
-  assign enqueue_entry = decide_to_miss ? decide_entry : entry_index;
-  assign enqueue_opcode = decide_to_miss ? decide_opcode : select_opcode;
-  assign enqueue_operand = decide_to_miss ? decide_operand : select_operand;
-  assign enqueue_port = decide_to_miss ? decide_port : select_port;
-  assign enqueue_tag = decide_to_miss ? decide_tag : select_tag;
+  // waits in select or in the hit buffer until the decision.
+  assign enqueue = decide_to_miss || hit_buffer_to_queue || go_hit_enqueue;
+  assign enqueue_entry = decide_to_miss ? decide_entry : (hit_buffer_to_queue ? hit_buffer_entry[0] : entry_index);
+  assign enqueue_opcode = decide_to_miss ? decide_opcode : (hit_buffer_to_queue ? hit_buffer_opcode[0] : select_opcode);
+  assign enqueue_operand = decide_to_miss ? decide_operand : (hit_buffer_to_queue ? hit_buffer_operand[0] : select_operand);
+  assign enqueue_port = decide_to_miss ? decide_port : (hit_buffer_to_queue ? hit_buffer_port[0] : select_port);
+  assign enqueue_tag = decide_to_miss ? decide_tag : (hit_buffer_to_queue ? hit_buffer_tag[0] : select_tag);
 
   iac_wait_queue u_queue (
     .clk(clk_core),
@@ -598,6 +759,8 @@ module iac_slice
     .writeback_line(writeback_addr[SET_WIDTH:0]),
     .writeback_data(writeback_data),
     .writeback_grant(cache_writeback_grant),
+    .writeback_forced(cache_writeback_forced),
+    .launch_conflict(select_writeback_conflict),
     .fill_valid(fill_valid),
     .fill_addr(read_address),
     .fill_data(fill_data),
@@ -653,7 +816,7 @@ module iac_slice
   assign writeback_push_to_bank = !flush_window && victim_cached
       && !(retag && (read_address[SET_WIDTH:1] == decide_addr[SET_WIDTH:1]));
   assign writeback_urgent = writeback_full || (select_miss && select_writeback_conflict)
-      || (decide_valid && decide_writeback_conflict);
+      || (decide_valid && !decide_hit && decide_writeback_conflict);
 
   iac_writeback_buffer u_writeback (
     .clk(clk_core),
@@ -662,7 +825,7 @@ module iac_slice
     .push(writeback_create),
     .push_to_bank(writeback_push_to_bank),
     .push_addr(read_address),
-    .push_data(read_value),
+    .push_data(spill_value),
     .push_index(flush_window ? flush_index : victim_index),
     .head_valid(writeback_valid),
     .head_to_bank(writeback_to_bank),
@@ -671,7 +834,11 @@ module iac_slice
     .head_index(writeback_index),
     .pop(writeback_leaves),
     .full(writeback_full),
-    .select_set(select_addr[SET_WIDTH:1]),
+    .avoid_valid(select_miss),
+    .avoid_bank(select_addr[0]),
+    .select_load(head_pop),
+    .incoming_line(head_addr[SET_WIDTH:0]),
+    .select_line(select_addr[SET_WIDTH:0]),
     .select_conflict(select_writeback_conflict),
     .decide_set_next(lookup_advance ? lookup_addr[SET_WIDTH:1] : decide_addr[SET_WIDTH:1]),
     .decide_conflict(decide_writeback_conflict)
@@ -685,9 +852,10 @@ module iac_slice
   assign execute_fire = execute_valid && !execute_stall;
   assign execute_free = !execute_valid || execute_fire;
   assign replay_accept = replay_valid && execute_free;
-  assign execute_load = replay_accept || decide_to_execute || go_hit_execute;
-  assign read_index = replay_valid ? replay_entry : entry_index;
-  assign load_index = replay_valid ? replay_entry : (decide_to_execute ? decide_entry : entry_index);
+  assign execute_load = replay_accept || decide_to_execute || hit_buffer_to_execute || go_hit_execute;
+  assign read_index = replay_valid ? replay_entry : (hit_buffer_valid[0] ? hit_buffer_entry[0] : entry_index);
+  assign load_index = replay_valid ? replay_entry
+      : (decide_to_execute ? decide_entry : (hit_buffer_valid[0] ? hit_buffer_entry[0] : entry_index));
 
   // Forward a result that has not reached its entry yet
   assign window_value = (write_pending && (write_index == read_index)) ? result : read_value;
@@ -722,6 +890,12 @@ module iac_slice
       execute_port <= decide_port;
       execute_tag <= decide_tag;
       execute_value <= decide_data;
+    end else if (hit_buffer_valid[0]) begin
+      execute_opcode <= hit_buffer_opcode[0];
+      execute_operand <= hit_buffer_operand[0];
+      execute_port <= hit_buffer_port[0];
+      execute_tag <= hit_buffer_tag[0];
+      execute_value <= window_value;
     end else begin
       execute_opcode <= select_opcode;
       execute_operand <= select_operand;
@@ -797,8 +971,8 @@ module iac_slice
 
   // Flush sequence
   // Every window entry and cache line is invalidated after its dirty texel has been sent, before done.
-  assign drained = !head_valid && !select_valid && !lookup_valid && !decide_valid && !execute_valid && !write_pending
-      && !(|filling_vector) && !(|pending_vector) && !(|nonempty_vector) && queue_idle && handler_idle
+  assign drained = !head_valid && !select_valid && !(|hit_buffer_valid) && !lookup_valid && !decide_valid
+      && !execute_valid && !write_pending && !(|filling_vector) && !(|pending_vector) && !(|nonempty_vector) && queue_idle && handler_idle
       && !writeback_valid && !fill_valid;
   assign flush_window_step = !flush_entry_dirty || !writeback_full;
   assign settled = !writeback_valid && handler_idle && l2_credits_full;
@@ -876,8 +1050,13 @@ module iac_slice
       assert (!fill_valid || (fill_id < SLICE_L2_ID_WIDTH'(DEPTH)));
       assert (!fill_valid || pending_vector[fill_index]);
       assert (!(execute_load && execute_valid && !execute_fire));
-      assert ($countones({replay_accept, decide_to_execute, go_hit_execute}) <= 1);
-      assert (!(decide_to_miss && go_hit_enqueue));
+      assert ($countones({replay_accept, decide_to_execute, hit_buffer_to_execute, go_hit_execute}) <= 1);
+      assert ($countones({decide_to_miss, hit_buffer_to_queue, go_hit_enqueue}) <= 1);
+      assert (!hit_buffer_valid[1] || hit_buffer_valid[0]);
+      assert (order_count <= ORDER_COUNT_WIDTH'(ORDER_DEPTH));
+      assert (!decide_valid || !order_empty);
+      assert (!(order_push && order_count == ORDER_COUNT_WIDTH'(ORDER_DEPTH) && !order_pop));
+      assert (!go_hit_buffer || hit_buffer_room);
       assert (!write_pending || !fill_valid || !execute_fire);
     end
   end

@@ -40,6 +40,8 @@ module iac_texel_cache
   input  logic [$clog2(CACHE_SETS):0] writeback_line,
   input  logic [DATA_WIDTH-1:0] writeback_data,
   output logic writeback_grant,
+  output logic writeback_forced,
+  input  logic launch_conflict,
 
   // Refill from the L2
   input  logic fill_valid,
@@ -196,6 +198,9 @@ module iac_texel_cache
   logic [1:0] bank_taken;
   logic tag_taken;
   logic writeback_first;
+  logic line_bypass;
+  logic stage_bypass;
+  logic [DATA_WIDTH-1:0] bypass_data;
   logic [1:0] bank_read;
   logic [SET_WIDTH-1:0] read_set;
 
@@ -226,6 +231,7 @@ module iac_texel_cache
   end
 
   assign writeback_first = writeback_valid && writeback_urgent && !bank_taken[writeback_bank];
+  assign writeback_forced = writeback_first;
   assign tag_taken = fill_valid || (flush_state == FLUSH_SCAN);
 
   assign decide_reread = decide_valid && !decide_fresh && !recapture && !decide_blocked;
@@ -233,8 +239,9 @@ module iac_texel_cache
       && !(writeback_first && (writeback_bank == decide_bank));
   assign stage_reread_grant = stage_reread && !decide_reread && !tag_taken && !bank_taken[stage_bank]
       && !(writeback_first && (writeback_bank == stage_bank));
+  assign line_bypass = writeback_first && launch_conflict;
   assign launch_grant = launch_request && !decide_reread && !stage_reread && !tag_taken && !bank_taken[launch_bank]
-      && !(writeback_first && (writeback_bank == launch_bank));
+      && !(writeback_first && (writeback_bank == launch_bank) && !line_bypass);
 
   always_comb begin
     bank_read = '0;
@@ -315,13 +322,23 @@ module iac_texel_cache
   end
 
   // Track the read for the lookup stage and for a re-read of the decision stage
+  // A lookup launched as a write-back into its own line is forced out takes the written data, because its
+  // bank writes in that cycle. The tag is read as usual.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_fresh <= 1'b0;
+      stage_bypass <= 1'b0;
       recapture <= 1'b0;
     end else begin
       stage_fresh <= launch_grant || stage_reread_grant;
+      stage_bypass <= launch_grant && line_bypass;
       recapture <= decide_reread_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch_grant && line_bypass) begin
+      bypass_data <= writeback_data;
     end
   end
 
@@ -370,7 +387,7 @@ module iac_texel_cache
       decide_syndrome <= syndrome;
       decide_tag_equal <= (raw_tag == capture_addr[SLICE_ADDR_WIDTH-1:SET_WIDTH+1]);
       decide_line_valid <= state_valid;
-      decide_data <= bank_read_data[capture_bank];
+      decide_data <= (stage_bypass && !recapture) ? bypass_data : bank_read_data[capture_bank];
     end else begin
       decide_tag <= tag_correct(decide_tag, decide_syndrome);
       decide_syndrome <= '0;
@@ -601,6 +618,7 @@ module iac_texel_cache
       assert (!writeback_grant || line_valid[writeback_set][writeback_bank]);
       assert (!(recapture && stage_valid && stage_fresh && stage_advance));
       assert ($countones({launch_grant, stage_reread_grant, decide_reread_grant}) <= 1);
+      assert (!line_bypass || !launch_grant || (writeback_grant && (writeback_line == launch_line)));
     end
   end
 

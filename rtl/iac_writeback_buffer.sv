@@ -13,7 +13,9 @@ module iac_writeback_buffer
   input  logic [DATA_WIDTH-1:0] push_data,
   input  logic [$clog2(WINDOW_DEPTH)-1:0] push_index,
 
-  // Oldest write-back
+  // Write-back offered to the bank or the L2
+  input  logic avoid_valid,
+  input  logic avoid_bank,
   output logic head_valid,
   output logic head_to_bank,
   output logic [SLICE_ADDR_WIDTH-1:0] head_addr,
@@ -24,25 +26,48 @@ module iac_writeback_buffer
   // Occupancy
   output logic full,
 
-  // Set match of the operation in select and of the lookup in the decision stage
-  input  logic [$clog2(CACHE_SETS)-1:0] select_set,
+  // Line match of the operation in select and set match of the lookup in the decision stage
+  input  logic select_load,
+  input  logic [$clog2(CACHE_SETS):0] incoming_line,
+  input  logic [$clog2(CACHE_SETS):0] select_line,
   output logic select_conflict,
   input  logic [$clog2(CACHE_SETS)-1:0] decide_set_next,
   output logic decide_conflict
 );
 
-  localparam int ENTRIES = 2;
+  localparam int ENTRIES = WRITEBACK_DEPTH;
+  localparam int SLOT_WIDTH = $clog2(ENTRIES);
   localparam int INDEX_WIDTH = $clog2(WINDOW_DEPTH);
   localparam int SET_WIDTH = $clog2(CACHE_SETS);
   localparam int PAYLOAD_WIDTH = 1 + SLICE_ADDR_WIDTH + DATA_WIDTH + INDEX_WIDTH;
+  localparam int ADDR_LSB = DATA_WIDTH + INDEX_WIDTH;
 
   logic [ENTRIES-1:0] valid;
-  logic read_pointer;
-  logic write_pointer;
   logic [PAYLOAD_WIDTH-1:0] payload [ENTRIES];
   logic [ENTRIES-1:0] entry_clk;
+  logic [ENTRIES-1:0] preferred;
   logic [ENTRIES-1:0] select_match;
+  logic [ENTRIES-1:0] incoming_next;
+  logic [ENTRIES-1:0] staying_next;
+  logic [ENTRIES-1:0] incoming_match;
+  logic [ENTRIES-1:0] staying_match;
+  logic loaded_incoming;
   logic [ENTRIES-1:0] decide_match;
+  logic [SLOT_WIDTH-1:0] free_slot;
+  logic [SLOT_WIDTH-1:0] push_slot;
+  logic [SLOT_WIDTH-1:0] head_slot;
+
+  // Take the lowest free slot
+  always_comb begin
+    free_slot = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (!valid[i]) begin
+        free_slot = SLOT_WIDTH'(i);
+      end
+    end
+  end
+
+  assign push_slot = free_slot;
 
   // Entries
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
@@ -50,7 +75,7 @@ module iac_writeback_buffer
 
     iac_clock_gate u_gate (
       .clk(clk),
-      .enable(push && (write_pointer == 1'(i))),
+      .enable(push && (push_slot == SLOT_WIDTH'(i))),
       .scan_en(scan_en),
       .gated_clk(entry_clk[i])
     );
@@ -60,30 +85,72 @@ module iac_writeback_buffer
     end
 
     assign payload[i] = stored;
-    assign select_match[i] = valid[i] && (stored[DATA_WIDTH + INDEX_WIDTH + 1 +: SET_WIDTH] == select_set);
-    assign decide_match[i] = valid[i] && (stored[DATA_WIDTH + INDEX_WIDTH + 1 +: SET_WIDTH] == decide_set_next);
+    // Match the lines of the entries as they stand after the edge
+    logic next_valid;
+    logic [SET_WIDTH+1:0] next_line;
+
+    assign next_valid = (push && (push_slot == SLOT_WIDTH'(i))) || (valid[i] && !(pop && (head_slot == SLOT_WIDTH'(i))));
+    assign next_line = (push && (push_slot == SLOT_WIDTH'(i))) ? {push_to_bank, push_addr[SET_WIDTH:0]}
+        : {stored[PAYLOAD_WIDTH-1], stored[ADDR_LSB +: SET_WIDTH + 1]};
+    assign incoming_next[i] = next_valid && next_line[SET_WIDTH+1] && (next_line[SET_WIDTH:0] == incoming_line);
+    assign staying_next[i] = next_valid && next_line[SET_WIDTH+1] && (next_line[SET_WIDTH:0] == select_line);
+
+    assign preferred[i] = select_conflict ? select_match[i]
+        : valid[i] && !(stored[PAYLOAD_WIDTH-1] && avoid_valid && (stored[ADDR_LSB] == avoid_bank));
+    assign decide_match[i] = valid[i] && (stored[ADDR_LSB + 1 +: SET_WIDTH] == decide_set_next);
   end
 
-  // Pointers and valid bits
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid <= '0;
-      read_pointer <= 1'b0;
-      write_pointer <= 1'b0;
-    end else begin
-      if (pop) begin
-        valid[read_pointer] <= 1'b0;
-        read_pointer <= !read_pointer;
+  // Offer a write-back that leaves the lookup's bank free
+  // The entries hold different texels, so they can leave in any order. A write-back into the line that the
+  // operation in select waits for goes first. Otherwise the lowest entry away from the bank that the
+  // operation is about to read goes first, and the lowest entry when there is none.
+  always_comb begin
+    head_slot = '0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (valid[i]) begin
+        head_slot = SLOT_WIDTH'(i);
       end
-      if (push) begin
-        valid[write_pointer] <= 1'b1;
-        write_pointer <= !write_pointer;
+    end
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (preferred[i]) begin
+        head_slot = SLOT_WIDTH'(i);
       end
     end
   end
 
-  assign head_valid = valid[read_pointer];
-  assign {head_to_bank, head_addr, head_data, head_index} = payload[read_pointer];
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+    end else begin
+      for (int i = 0; i < ENTRIES; i++) begin
+        if (push && (push_slot == SLOT_WIDTH'(i))) begin
+          valid[i] <= 1'b1;
+        end else if (pop && (head_slot == SLOT_WIDTH'(i))) begin
+          valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Register the line match of the operation in select
+  // The match is formed for the operation that enters select and for the one that stays there, so that it
+  // reaches the launch decision straight from a register.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      loaded_incoming <= 1'b0;
+      incoming_match <= '0;
+      staying_match <= '0;
+    end else begin
+      loaded_incoming <= select_load;
+      incoming_match <= incoming_next;
+      staying_match <= staying_next;
+    end
+  end
+
+  assign select_match = loaded_incoming ? incoming_match : staying_match;
+
+  assign head_valid = |valid;
+  assign {head_to_bank, head_addr, head_data, head_index} = payload[head_slot];
   assign full = &valid;
   assign select_conflict = |select_match;
 
@@ -101,7 +168,8 @@ module iac_writeback_buffer
   // Check the buffer protocol
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!push || !full || pop);
+      assert (!push || !full);
+      assert (!select_conflict || (select_match & valid) == select_match);
       assert (!pop || head_valid);
     end
   end

@@ -1,0 +1,110 @@
+cache_spread_1: spread traffic on cached texels picked at random
+===================================================================
+
+The workload gained six runs of spread traffic on texels held in the texel
+caches with a working set larger than the window (96 texels a slice, or 64 on
+eight slices), picked at random, so that about one operation in four hits the
+window. Each run warms every texel with one LOAD (clean) or one ADD (dirty),
+then counts request transfers over 1,000 cycles from 300 cycles after the
+stream starts, and fails on any L2 access in that window or below the
+specification's rate.
+
+On the RTL of commit 10e43f5 every new run failed (bench on the testbench of
+this change, before the RTL change):
+
+.. code-block:: text
+
+   spread LOADs, 4 slices, 96 clean cached texels a slice at random: 2672 requests per 1000 cycles
+   spread LOADs, 4 slices, 96 dirty cached texels a slice at random: 2578
+   spread atomics, 4 slices, 96 clean cached texels a slice at random: 2600
+   spread atomics, 4 slices, 96 dirty cached texels a slice at random: 2581
+   spread LOADs, 8 slices, 64 clean cached texels a slice at random: 3514
+   LOAD stream, slice 0, 96 clean cached texels at random: 773 requests per 1000 cycles
+
+Cause and changes
+-----------------
+
+A window hit went from select to execute and waited there while the
+decision stage held an operation, so every hit that followed a window miss
+by one or two cycles held select. The changes, in the order in which the
+measurements led to them:
+
+#. A two-entry hit buffer takes the hits that can't go to execute, and a
+   write-back reads its victim's value through a read port of its own, so
+   the hit buffer's head can read its entry as it leaves.
+#. With a dirty victim on every window miss, the two-entry write-back
+   buffer filled: one slice at one LOAD per cycle on dirty texels reached 801
+   per 1,000 cycles, 183 stall cycles of 200 on the full buffer. It now holds
+   eight write-backs and offers the lowest one away from the bank that the
+   operation in select reads, since its entries are different texels.
+#. The lookup of a texel whose own write-back was buffered waited for it (22
+   stall cycles per 1,000). It now launches as that write-back is forced
+   out and takes the written data. The line match is registered, since the
+   first version put the buffer's compare and choice in front of the launch
+   and the bank address (placement: -79.5 ps at the bank address, then
+   +41.0 ps with the registered match).
+#. A write-back was made urgent by a set conflict of the decision stage even
+   when that stage held a cache hit, which needs no write-back, and it then
+   blocked a launch on its bank (6 stalls per 1,000). Only a cache miss makes
+   it urgent now.
+#. Operations reach execute in select order, and from a window miss on every
+   hit is held to the lookup's latency, so that each slice executes every
+   operation three cycles after select.
+
+A slice alone (a slice-level stimulus outside the project) then took one
+operation per cycle with no stall cycle, clean or dirty, LOADs or atomics.
+
+Measurements
+------------
+
+The rates below are those of the workload's random runs, with the run's
+seeds offset by 0, 100, 200 and 300 in a copy of the testbench (offset 0 is
+the committed workload). Columns: LOADs clean, LOADs dirty, atomics clean,
+atomics dirty (four slices), LOADs on eight slices.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - RTL
+     - Requests per 1,000 cycles, offsets 0 / 100 / 200 / 300
+   * - Items 1 to 4, hits ahead of misses
+     - 4000 4000 2759 2698; 4000 2744 4000 2741; 4000 4000 2992 3678;
+       2712 2748 4000 4000; 3384 3458 3520 3447
+   * - Items 1 to 4, and select order
+     - 4000 4000 4000 4000; 4000 4000 4000 4000; 4000 4000 3276 3632;
+       2752 4000 2711 4000; 3384 3540 3472 3464
+   * - Items 1 to 5 (committed)
+     - 4000 4000 4000 4000; 4000 4000 2701 4000; 4000 4000 2978 3600;
+       2760 4000 4000 4000; 3498 4000 4000 4000
+   * - Items 1 to 5, write-back buffer of 4
+     - 4000 4000 4000 4000; 2860 2843 2728 2823; 2820 2752 2744 2814;
+       2752 2696 2801 2744; 4000 4000 4000 4000
+   * - Items 1 to 5, 8 response slots a slice at the top (not taken)
+     - 4000 4000 4000 4000; 4000 4000 2669 4000; 4000 4000 3084 3612;
+       2707 4000 4000 2703; 4000 4000 4000 3356
+
+The one-slice stream reaches 1,000 in every case, the load hit latency
+stays 9 cycles and the same-texel rate 1,000.
+
+What fails, and why
+-------------------
+
+A run either holds 4,000 or falls to about 2,700 and stays there. In the
+runs traced (atomics clean at offset 200, LOADs dirty at offset 200) the fall
+started at one select stall on a full write-back buffer early in the stream.
+After it, that slice's responses no longer leave in step with the other
+slices' and meet them at a shader port. The response slots of a slice leave
+in order, and four of them cover exactly the four-cycle credit loop, so the
+wait stops that slice's execute stage, and the stall spreads to every slice
+through the dispatch. Eight slots a slice did not change this, since the
+slots still leave in order.
+
+The committed workload therefore fails on atomics over dirty texels (2,760)
+and on eight slices (3,498), and its spread_requests_per_kcycle is 2,760. The
+fix left is at the top: response slots that a port can take out of order, with
+room beyond the credit loop, so that one lost cycle does not stop a slice.
+It has not been tried.
+
+Not run: the mutants and coverage checks, which need every run to pass with
+no mutant on.
