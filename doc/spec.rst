@@ -994,9 +994,10 @@ Straps and vias
        pairs over the spine.
      - V7, 26 by 7 cuts
    * - M9
-     - Pairs 2.0 um wide and 1.0 um apart on every slice centre line, every
-       channel and both edge columns, 56.16 um apart: nine pairs.
-     - V8, 17 by 18 cuts
+     - Pairs 2.0 um wide and 1.0 um apart, 7.02 um apart (a sixteenth of a
+       column), from half a column west of the first slice centre line to half
+       a column east of the last: 65 pairs.
+     - V8 at every M8 crossing
 
 M7 is also the top's highest signal layer, so the spine and the channels
 keep their M7 straps. The new pairs lie over the slices only and end more
@@ -1050,18 +1051,21 @@ spine take in it.
    * - M9 and bumps
      - 2.0
      - 2.0
-     - 2.0 um M9 straps with a bump column over every centre line and
-       channel
+     - Budget of a bump over every M9 strap, 50 um apart along it
    * - Total
      - 6.4
      - 11.3
      - At most 12.6
 
-In run iac_top_grid_1 the placed top with this grid and the load model above
-had a worst drop of 7.29 mV (1.04%) on VDD and 8.14 mV (1.16%) on VSS, at
-buffers in the spine beside the first channel, where 3.6 mV of it lies in the
-rails and M5 straps. At the slices' supply pins the top's drop is 3.04 mV, so
-with the slice's own 4.36 mV the two levels add up to 7.40 mV (1.06%).
+The budget above holds for bumps that stand over the M9 straps every 50 um.
+With the 150 um array, a bump feeds about 50,000 um2 of the die, and the
+current of five or four bumps spreads over up to 150 um of M9 and M8. Spread
+at 0.401 ohm a square (the sign-off's figure for M8 and M9, since the kit
+gives none), that part alone exceeds the top's whole share. In run
+iac_top_ir_bumps_1 the slices' current alone, on the floorplan, gave 62.9 mV
+(8.99%) on VDD and 117.7 mV (16.81%) on VSS with nine M9 pairs, and 58.3 mV
+(8.33%) and 69.1 mV (9.88%) with the 65 pairs above. The top's share of 2%
+is therefore not met with the assumed array.
 
 Timing
 ======

@@ -11,13 +11,13 @@ if {[info exists ::env(OUT)]} {
 }
 
 # Bump array of the SoC, in um
-# Each rail has a bump row every 50 um, VDD and VSS rows alternating 25 um apart, and a bump on every M9
-# strap of its rail in the row. A bump's pad is 16 um square, so the feed points are spread along the strap
-# under the pad rather than put at its centre alone.
+# The SoC's bump map is not known, so a regular flip-chip array is assumed: bumps at a 150 um pitch in both
+# directions, centred on the die, VDD and VSS alternating like a checkerboard. The package's redistribution
+# layer takes each bump to the nearest M9 strap of its rail, which it meets over 16 um at the bump's height.
 set bump_layer M9
-set rail_row_pitch 50.0
-set pad_size 16.0
-set points_per_pad 5
+set bump_pitch 150.0
+set landing_length 16.0
+set points_per_bump 5
 
 proc fail {message} {
   puts "FAIL top_power_sources: $message"
@@ -31,8 +31,9 @@ if {![file readable $odb_file]} {
 read_db $odb_file
 set block [ord::get_db_block]
 set die [$block getDieArea]
+set die_width [expr {[$die dx] * 1e-3}]
 set die_height [expr {[$die dy] * 1e-3}]
-puts "top_power_sources: [file tail $odb_file], die [expr {[$die dx] * 1e-3}] by $die_height um"
+puts "top_power_sources: [file tail $odb_file], die $die_width by $die_height um"
 
 # Find the straps of each rail on the bump layer
 proc rail_straps {net_name layer_name} {
@@ -53,11 +54,18 @@ proc rail_straps {net_name layer_name} {
   return [lsort -real -index 0 $straps]
 }
 
-# Place the rows, centred on the die, and take the rails in turn
-set half_pitch [expr {$rail_row_pitch / 2.0}]
-set row_count [expr {int(floor(($die_height - $pad_size) / $half_pitch)) + 1}]
-set first_row [expr {($die_height - ($row_count - 1) * $half_pitch) / 2.0}]
-set step [expr {$pad_size / $points_per_pad}]
+# Place the array, centred on the die
+set columns [expr {int(floor($die_width / $bump_pitch))}]
+set rows [expr {int(floor($die_height / $bump_pitch))}]
+if {$columns < 1 || $rows < 1} {
+  fail "the die holds no bump at $bump_pitch um"
+}
+set first_x [expr {($die_width - ($columns - 1) * $bump_pitch) / 2.0}]
+set first_y [expr {($die_height - ($rows - 1) * $bump_pitch) / 2.0}]
+puts [format "top_power_sources: %d by %d bumps at %.0f um, first at (%.1f, %.1f) um" $columns $rows $bump_pitch $first_x $first_y]
+
+# Land each bump on the nearest strap of its rail
+set step [expr {$landing_length / $points_per_bump}]
 set lines {}
 foreach net_name {VDD VSS} parity {0 1} {
   set straps [rail_straps $net_name $bump_layer]
@@ -66,23 +74,37 @@ foreach net_name {VDD VSS} parity {0 1} {
   }
   set bumps 0
   set points {}
-  for {set row $parity} {$row < $row_count} {incr row 2} {
-    set y [expr {$first_row + $row * $half_pitch}]
-    foreach strap $straps {
-      lassign $strap x bottom top
-      if {$y - $pad_size / 2 < $bottom || $y + $pad_size / 2 > $top} {
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      if {($row + $column) % 2 != $parity} {
         continue
       }
-      for {set k 0} {$k < $points_per_pad} {incr k} {
-        lappend points [format {["%s", %.3f, %.3f]} $bump_layer $x [expr {$y - $pad_size / 2 + ($k + 0.5) * $step}]]
+      set x [expr {$first_x + $column * $bump_pitch}]
+      set y [expr {$first_y + $row * $bump_pitch}]
+      set best {}
+      foreach strap $straps {
+        lassign $strap strap_x bottom top
+        if {$y - $landing_length / 2 < $bottom || $y + $landing_length / 2 > $top} {
+          continue
+        }
+        if {$best eq {} || abs($strap_x - $x) < abs([lindex $best 0] - $x)} {
+          set best $strap
+        }
       }
+      if {$best eq {}} {
+        fail [format "no %s strap on %s reaches the bump at (%.1f, %.1f) um" $net_name $bump_layer $x $y]
+      }
+      for {set k 0} {$k < $points_per_bump} {incr k} {
+        lappend points [format {["%s", %.3f, %.3f]} $bump_layer [lindex $best 0] [expr {$y - $landing_length / 2 + ($k + 0.5) * $step}]]
+      }
+      puts [format "top_power_sources: %s bump at (%.1f, %.1f) um lands on the strap at x = %.3f um" $net_name $x $y [lindex $best 0]]
       incr bumps
     }
   }
   if {$bumps == 0} {
-    fail "no bump of $net_name lies on a strap"
+    fail "$net_name has no bump"
   }
-  puts "top_power_sources: $net_name $bumps bumps on [llength $straps] straps, [llength $points] feed points"
+  puts "top_power_sources: $net_name $bumps bumps, [llength $points] feed points"
   lappend lines "sources.$net_name = \[" "  [join $points ",\n  "]," "\]"
 }
 

@@ -114,14 +114,15 @@ add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch 
 incr m8_straps $spine_pairs
 puts [format "Power grid: spine %.3f to %.3f um, %d M8 pairs" $spine_lower_edge $spine_upper_edge $spine_pairs]
 
-# M9 straps over every slice centre line, channel and edge column
-# The SoC's bumps sit on the M9 straps, half a column apart, so each slice has bumps straight above its
-# centre line.
+# M9 straps across the die
+# The SoC's bumps stand about 150 um apart and reach the grid only on M9, so the current of a bump spreads
+# mainly on M9. A pair every sixteenth of a column, the densest that pdngen allows for 2 um straps, starts
+# on the line half a column west of the first slice centre and ends half a column east of the last one.
 set m9_width 2.0
 set m9_spacing 1.0
-set m9_pairs [expr {2 * [llength $column_lefts] + 1}]
+set m9_pairs [expr {16 * [llength $column_lefts] + 1}]
 set m9_first [expr {$first_centre - $column_step / 2}]
-add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch [expr {$column_step / 2}] \
+add_pdn_stripe -grid top -layer M9 -width $m9_width -spacing $m9_spacing -pitch [expr {$column_step / 16}] \
   -offset [expr {$m9_first - ($m9_width + $m9_spacing) / 2 - $core_left}] -number_of_straps $m9_pairs
 
 # Connect the layers
