@@ -627,6 +627,13 @@ repeaters, and it left out the clock trees and hold buffers. The plan is
 corrected to the measured counts. It is neither padded nor cut to meet the
 estimate, and no RTL changes for size.
 
+The plan's counts are those of the RTL frozen at commit 33e461f. The slice's
+hit buffer, select order and eight-entry write-back buffer (commit 2be6195)
+take its synthesis to 49,044 cells and its placement to 54,012 before the
+clock tree, against 41,723 and 45,973 on the earlier RTL (both counted on
+the same flow, the latter in run iac_top_ir_bumps_1). The plan is corrected from the
+first full run of that RTL.
+
 Match-window depth moves the size most. A slice synthesizes to 41,719 cells
 at 24 entries, 46,463 at 32 and 58,191 at 48 (runs window_depth_24,
 window_depth_32 and window_depth_48), so ``WINDOW_DEPTH`` is 24, the allowed
@@ -1151,4 +1158,8 @@ placement in run iac_top_place_4 had missed by 25 ps on reset-gated paths,
 and kept only the window-index bits of the L2 ids in the arbiter's queues.
 From the freeze on, a change to the RTL is made as an ECO on the frozen
 database, with the RTL change as a patch in ``eco/`` and a sign-off
-configuration of its own, so that make still rebuilds the frozen design.
+configuration of its own, so that make still rebuilds the frozen design, or
+in a new layout of both levels. The slice changed at commit 2be6195 for the
+throughput on cached texels (the hit buffer, the select order and the
+eight-entry write-back buffer), and both levels are laid out again from it,
+because the top's M9 straps change in the same run.

@@ -562,3 +562,24 @@ of global routing and the DRC count that of the detailed router.
      - slice_clock_entry_3 (every clock pin inside the slice at most 60 ps, the port's load 16.0 ps; 25.2 ps
        more latency, about 2.6 ps below the 595 ps insertion limit by estimate; taken into the slice's
        settings)
+   * - slice_place_hit_buffer
+     - slice placement of the hit buffer and the eight-entry write-back buffer, first with the buffer's line
+       match in front of the launch, then registered (commit 2be6195, 0.58 utilization)
+     - -79.5, then +48.8
+     - -35.6, then 0
+     - +14.4, then +14.8
+     - 
+     - 
+     - 8,720 of standard cells, utilization 0.542
+     - cache_spread_1 (49,044 cells after synthesis; outline kept at 100.656 by 204.120 um; the floorplan
+       checks pass)
+   * - iac_top_ir_bumps_1
+     - a study outside the build: the top of commit 10e43f5 to placement, and its floorplan again with 65 M9
+       pairs, IR drop at a 150 um bump array
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - iac_top_ir_bumps_1 (8.99% and 16.81% with nine M9 pairs, 8.33% and 9.88% with 65, against 2%)

@@ -106,5 +106,15 @@ fix left is at the top: response slots that a port can take out of order, with
 room beyond the credit loop, so that one lost cycle does not stop a slice.
 It has not been tried.
 
-Not run: the mutants and coverage checks, which need every run to pass with
-no mutant on.
+The mutants and coverage checks need every run to pass with no mutant on, so
+they do not run on the committed testbench. As a probe, a copy of the
+testbench in which the two rate checks of the random runs only report ran
+``signoff run --only mutants,coverage`` on the top:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 156 s
+   PASS  mutants      2 of 2 items passed, 685 s
+   lines_percent 98.95, branches_percent 98.75, mutants_percent 96.7 (29 of 30), control_mutants_percent 90.0 (18 of 20)
+
+These figures are the probe's, not a sign-off.
