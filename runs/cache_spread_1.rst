@@ -83,6 +83,13 @@ atomics dirty (four slices), LOADs on eight slices.
    * - Items 1 to 5, 8 response slots a slice at the top (not taken)
      - 4000 4000 4000 4000; 4000 4000 2669 4000; 4000 4000 3084 3612;
        2707 4000 4000 2703; 4000 4000 4000 3356
+   * - Items 1 to 5, 4 response slots a slice that a port takes in any
+       order (not taken)
+     - 4000 4000 4000 4000; 4000 4000 3300 4000; 4000 4000 3428 3813;
+       3212 4000 3234 4000; 4000 4000 4000 4000
+   * - Items 1 to 5, 8 response slots a slice that a port takes in any
+       order (not taken)
+     - 4000 in all twenty
 
 The one-slice stream reaches 1,000 in every case, the load hit latency
 stays 9 cycles and the same-texel rate 1,000.
@@ -101,10 +108,19 @@ through the dispatch. Eight slots a slice did not change this, since the
 slots still leave in order.
 
 The committed workload therefore fails on atomics over dirty texels (2,760)
-and on eight slices (3,498), and its spread_requests_per_kcycle is 2,760. The
-fix left is at the top: response slots that a port can take out of order, with
-room beyond the credit loop, so that one lost cycle does not stop a slice.
-It has not been tried.
+and on eight slices (3,498), and its spread_requests_per_kcycle is 2,760.
+
+The last two rows replaced the top's response slots, in a copy of the RTL
+only, by a behavioural model: each slice's slots can be taken by any port
+that one of them is for, and a counter returns the credits of several slots
+taken in one cycle one per cycle. With four slots a run still falls, to about
+3,200 to 3,400. With eight slots a slice (the slice's credits as well) every
+run reached 4,000, with no other error. That is the fix left, and it is not
+in the RTL: eight slots of 136 bits for each of the eight slices double the
+slot flip-flops to 8,704, and a port's choice over 64 slots is a 64-input
+select of 136 bits on each of four ports, which the spine would have to hold
+beside its channels of 11.664 um. The slot count also changes the slice's
+credit counter, so the slice would be laid out again.
 
 The mutants and coverage checks need every run to pass with no mutant on, so
 they do not run on the committed testbench. As a probe, a copy of the
