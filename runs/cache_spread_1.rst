@@ -90,6 +90,10 @@ atomics dirty (four slices), LOADs on eight slices.
    * - Items 1 to 5, 8 response slots a slice that a port takes in any
        order (not taken)
      - 4000 in all twenty
+   * - As above, but each slice gives one response a cycle to one of the
+       ports that chose it (not taken)
+     - 4000 4000 4000 4000; 4000 4000 2732 4000; 4000 4000 3063 3636;
+       2658 4000 2660 4000; 3376 4000 4000 4000
 
 The one-slice stream reaches 1,000 in every case, the load hit latency
 stays 9 cycles and the same-texel rate 1,000.
@@ -120,7 +124,10 @@ in the RTL: eight slots of 136 bits for each of the eight slices double the
 slot flip-flops to 8,704, and a port's choice over 64 slots is a 64-input
 select of 136 bits on each of four ports, which the spine would have to hold
 beside its channels of 11.664 um. The slot count also changes the slice's
-credit counter, so the slice would be laid out again.
+credit counter, so the slice would be laid out again. A cheaper form, in
+which a slice gives only one response a cycle, to one of the ports that chose
+it, lost cycles at the ports that it turned down and fell in six of twenty
+random runs.
 
 The mutants and coverage checks need every run to pass with no mutant on, so
 they do not run on the committed testbench. As a probe, a copy of the
