@@ -499,7 +499,7 @@ for a cycle. Such a stall spreads to the other slices through the dispatch,
 and the block settles below four requests per cycle. The block therefore
 holds four requests per cycle only while no slice loses a cycle. A single
 lost cycle, such as a dirty victim that finds the write-back buffer full,
-takes it to about 2,700 requests per 1,000 cycles on the testbench's random
+takes it to between 2,700 and 3,600 requests per 1,000 cycles on the testbench's random
 cached-texel traffic, which misses the specification's rate.
 
 Wait queue

@@ -101,7 +101,7 @@ stays 9 cycles and the same-texel rate 1,000.
 What fails, and why
 -------------------
 
-A run either holds 4,000 or falls to about 2,700 and stays there. In the
+A run either holds 4,000 or falls, mostly to about 2,700, and stays there. In the
 runs traced (atomics clean at offset 200, LOADs dirty at offset 200) the fall
 started at one select stall on a full write-back buffer early in the stream.
 After it, that slice's responses no longer leave in step with the other
