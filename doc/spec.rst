@@ -474,8 +474,8 @@ texel and a write of the victim. The write-back buffer holds eight victims,
 each a different texel, so they can leave in any order. Each cycle it offers
 the lowest entry whose bank the operation in select does not read, and the
 write is made when that bank is free. A full buffer forces its offered entry
-out, and the slice stalls only when every entry is in the bank that the
-lookup reads.
+out and takes the new victim in its place, and the slice stalls only when
+every entry is in the bank that the lookup reads.
 
 Spread traffic must reach four requests per cycle on texels in the cache as
 well as in the window. Operations that hit the cache therefore never pass
@@ -498,9 +498,10 @@ a response that waits a cycle for its port stops its slice's execute stage
 for a cycle. Such a stall spreads to the other slices through the dispatch,
 and the block settles below four requests per cycle. The block therefore
 holds four requests per cycle only while no slice loses a cycle. A single
-lost cycle, such as a dirty victim that finds the write-back buffer full,
-takes it to between 2,700 and 3,600 requests per 1,000 cycles on the testbench's random
-cached-texel traffic, which misses the specification's rate.
+lost cycle, such as a launch that a forced write-back into the same bank turns
+down, takes it to between 2,700 and 3,600 requests per 1,000 cycles on random
+cached-texel traffic, which misses the specification's rate. The testbench's
+random runs reach 4,000, and 2 of 20 such runs with other seeds fall.
 
 Wait queue
 ----------

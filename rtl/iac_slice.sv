@@ -262,6 +262,7 @@ module iac_slice
   logic writeback_create;
   logic writeback_push_to_bank;
   logic writeback_urgent;
+  logic writeback_forced;
   logic select_writeback_conflict;
 
   // Execute stage register
@@ -402,11 +403,12 @@ module iac_slice
       && hit_buffer_room;
 
   // Launch the tag and bank read of a window miss
-  // A dirty victim needs room in the write-back buffer and the entry address port, which a refill takes
-  // first. A write-back into the line of the missing texel is offered first and forced out, and the read
-  // launches with it and takes its data.
+  // A dirty victim needs room in the write-back buffer, which a full buffer makes in the cycle in which it
+  // forces its offered write-back out, and the entry address port, which a refill takes first. A write-back
+  // into the line of the missing texel is offered first and forced out, and the read launches with it and
+  // takes its data.
   assign launch_request = select_miss && victim_valid
-      && (!victim_dirty || (!writeback_full && !fill_valid))
+      && (!victim_dirty || ((!writeback_full || writeback_forced) && !fill_valid))
       && (!select_writeback_conflict || cache_writeback_forced) && lookup_sure;
   assign go_launch = launch_request && launch_grant;
   assign select_leaves = go_hit_execute || go_hit_enqueue || go_hit_buffer || go_launch;
@@ -811,6 +813,7 @@ module iac_slice
   // The victim's value and address are captured as it is taken, because the new texel overwrites the
   // entry. A victim taken on the edge that retags its set goes to the L2, since its line is invalidated.
   assign writeback_leaves = writeback_valid && (writeback_to_bank ? cache_writeback_grant : l2_writeback_grant);
+  assign writeback_forced = writeback_valid && (writeback_to_bank ? cache_writeback_forced : l2_writeback_grant);
   assign flush_entry_dirty = |(entry_vector_of(flush_index) & valid_vector & dirty_vector);
   assign writeback_create = (go_launch && victim_dirty) || (flush_window && flush_entry_dirty && !writeback_full);
   assign writeback_push_to_bank = !flush_window && victim_cached

@@ -57,7 +57,7 @@ module iac_writeback_buffer
   logic [SLOT_WIDTH-1:0] push_slot;
   logic [SLOT_WIDTH-1:0] head_slot;
 
-  // Take the lowest free slot
+  // Take the lowest free slot, or the leaving one when the buffer is full
   always_comb begin
     free_slot = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
@@ -67,7 +67,7 @@ module iac_writeback_buffer
     end
   end
 
-  assign push_slot = free_slot;
+  assign push_slot = full ? head_slot : free_slot;
 
   // Entries
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
@@ -168,7 +168,7 @@ module iac_writeback_buffer
   // Check the buffer protocol
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!push || !full);
+      assert (!push || !full || pop);
       assert (!select_conflict || (select_match & valid) == select_match);
       assert (!pop || head_valid);
     end

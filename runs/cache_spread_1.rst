@@ -50,6 +50,10 @@ measurements led to them:
 #. Operations reach execute in select order, and from a window miss on every
    hit is held to the lookup's latency, so that each slice executes every
    operation three cycles after select.
+#. A full write-back buffer makes room for a dirty victim in the cycle in
+   which it forces its offered write-back out. The first version of item 3
+   had dropped this for timing, and a trace of a fallen run showed one select
+   stall on a full buffer whose write-back was leaving.
 
 A slice alone (a slice-level stimulus outside the project) then took one
 operation per cycle with no stall cycle, clean or dirty, LOADs or atomics.
@@ -74,9 +78,12 @@ atomics dirty (four slices), LOADs on eight slices.
    * - Items 1 to 4, and select order
      - 4000 4000 4000 4000; 4000 4000 4000 4000; 4000 4000 3276 3632;
        2752 4000 2711 4000; 3384 3540 3472 3464
-   * - Items 1 to 5 (committed)
+   * - Items 1 to 5
      - 4000 4000 4000 4000; 4000 4000 2701 4000; 4000 4000 2978 3600;
        2760 4000 4000 4000; 3498 4000 4000 4000
+   * - Items 1 to 6 (committed)
+     - 4000 4000 4000 4000; 4000 4000 4000 4000; 4000 4000 4000 4000;
+       4000 4000 2722 4000; 4000 3528 4000 4000
    * - Items 1 to 5, write-back buffer of 4
      - 4000 4000 4000 4000; 2860 2843 2728 2823; 2820 2752 2744 2814;
        2752 2696 2801 2744; 4000 4000 4000 4000
@@ -111,8 +118,10 @@ wait stops that slice's execute stage, and the stall spreads to every slice
 through the dispatch. Eight slots a slice did not change this, since the
 slots still leave in order.
 
-The committed workload therefore fails on atomics over dirty texels (2,760)
-and on eight slices (3,498), and its spread_requests_per_kcycle is 2,760.
+With items 1 to 6 the committed workload reaches 4,000 in all nine spread
+runs, and two of the twenty offset runs still fall: atomics on dirty texels
+at offset 200 (2,722), where one slice's launch was turned down by a forced
+write-back on its bank, and eight slices at offset 100 (3,528).
 
 The last two rows replaced the top's response slots, in a copy of the RTL
 only, by a behavioural model: each slice's slots can be taken by any port
@@ -129,10 +138,10 @@ which a slice gives only one response a cycle, to one of the ports that chose
 it, lost cycles at the ports that it turned down and fell in six of twenty
 random runs.
 
-The mutants and coverage checks need every run to pass with no mutant on, so
-they do not run on the committed testbench. As a probe, a copy of the
-testbench in which the two rate checks of the random runs only report ran
-``signoff run --only mutants,coverage`` on the top:
+The mutants and coverage checks need every run to pass with no mutant on. On
+the RTL of items 1 to 5 the workload failed, so a copy of the testbench in
+which its two rate checks only report ran ``signoff run --only
+mutants,coverage`` on the top as a probe:
 
 .. code-block:: text
 
