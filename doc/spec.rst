@@ -629,8 +629,8 @@ corrected to the measured counts. It is neither padded nor cut to meet the
 estimate, and no RTL changes for size.
 
 The plan's counts are those of the RTL frozen at commit 33e461f. The slice's
-hit buffer, select order and eight-entry write-back buffer (commit 2be6195)
-take its synthesis to 49,044 cells and its placement to 54,012 before the
+hit buffer, select order and eight-entry write-back buffer (commits 2be6195
+and a72cd86) take its synthesis to 49,345 cells and its placement to 54,186 before the
 clock tree, against 41,723 and 45,973 on the earlier RTL (both counted on
 the same flow, the latter in run iac_top_ir_bumps_1). The plan is corrected from the
 first full run of that RTL.
@@ -760,7 +760,7 @@ of macros, divided by the starting utilization. The plan below used 0.52.
 The flow sets 0.58, which keeps the slice at the outline of 100.656 by
 204.120 um that the RTL of the first layouts gave at 0.52, after the hit
 buffer, the operation order and the eight-entry write-back buffer took the
-cells after scan swap from 6,997 to 8,209 um2. The top's outline then stays
+cells after scan swap from 6,997 to 8,242 um2. The top's outline then stays
 within the specification's die area of 230,000 um2. With the first estimate
 above, each flip-flop becomes a scan flip-flop of 0.3645 um2 and the other
 cells average 0.09 um2:
@@ -1160,7 +1160,8 @@ and kept only the window-index bits of the L2 ids in the arbiter's queues.
 From the freeze on, a change to the RTL is made as an ECO on the frozen
 database, with the RTL change as a patch in ``eco/`` and a sign-off
 configuration of its own, so that make still rebuilds the frozen design, or
-in a new layout of both levels. The slice changed at commit 2be6195 for the
+in a new layout of both levels. The slice changed at commits 2be6195 and
+a72cd86 for the
 throughput on cached texels (the hit buffer, the select order and the
 eight-entry write-back buffer), and both levels are laid out again from it,
 because the top's M9 straps change in the same run.

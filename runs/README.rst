@@ -583,3 +583,13 @@ of global routing and the DRC count that of the detailed router.
      - 
      - 
      - iac_top_ir_bumps_1 (8.99% and 16.81% with nine M9 pairs, 8.33% and 9.88% with 65, against 2%)
+   * - slice_place_forced_room
+     - slice placement with the full write-back buffer's room rule (commit a72cd86, 0.58 utilization)
+     - +13.1
+     - 0
+     - +14.7
+     - 
+     - 
+     - 8,758 of standard cells, utilization 0.544
+     - cache_spread_1 (49,345 cells after synthesis, 54,186 placed; the worst path runs from select's hit
+       register through the launch to the bank address; the floorplan checks pass)
