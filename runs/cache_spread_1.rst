@@ -149,4 +149,6 @@ mutants,coverage`` on the top as a probe:
    PASS  mutants      2 of 2 items passed, 685 s
    lines_percent 98.95, branches_percent 98.75, mutants_percent 96.7 (29 of 30), control_mutants_percent 90.0 (18 of 20)
 
-These figures are the probe's, not a sign-off.
+These figures are the probe's, not a sign-off. On commit a72cd86 the
+workload passes, and the same command on the committed testbench gave
+mutants 29 of 30 and 18 of 20, and 98.96% of lines and 98.75% of branches.
