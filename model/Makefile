@@ -20,8 +20,12 @@ FAULTS := \
   iac_pipeline:MATCH_TAKES_SELECT_ENTRY \
   iac_pipeline:VICTIM_HIT_BECOMES_MISS \
   iac_pipeline:BUSY_ENTRY_NEVER_VICTIM \
+  iac_pipeline:HIT_BUFFER_ENTRY_NEVER_VICTIM \
   iac_pipeline:REPLAY_HOLDS_INPUT \
-  iac_pipeline:BYPASS_HELD_IN_STALL
+  iac_pipeline:BYPASS_HELD_IN_STALL \
+  iac_pipeline:EXECUTE_IN_SELECT_ORDER \
+  iac_pipeline:PACED_HITS_WAIT \
+  iac_pipeline:LOOKUP_WAITS_FOR_WRITE_BACK
 
 # Generate, compile and run one checker
 # Arguments are the Murphi source, the run name and the expected outcome (pass or fault). A time-out, a
