@@ -383,29 +383,37 @@ These rules keep one texel in one entry and every operation in ticket order.
    operation read the entry in the cycle of the previous write.
 #. An operation that reaches an entry whose L2 read is pending joins the wait
    queue.
-#. While an entry's queued operations replay, a new operation for that entry
-   holds the input buffer until the replay has ended. Newer operations
-   therefore never join a queue that is draining, and the texel returns to
-   one operation per cycle through the bypass. The fill can land after an
+#. While an entry has queued operations, a window hit on that entry waits in
+   select until the replay has ended, or joins the queue behind them as rule
+   7 allows while the entry's L2 read is pending. Newer operations therefore
+   never join a queue that is draining, and the texel returns to one
+   operation per cycle through the bypass. The fill can land after an
    operation has registered a hit on the pending entry and before it
-   executes. An operation in select that finds its entry filled with queued
-   operations still to replay waits in select until the replay has ended.
-#. When the wait queue is full, an operation that would join it holds the
-   input buffer until a place is free.
+   executes.
+#. When the wait queue can't take an operation, an operation that would join
+   it waits where it is, in select, at the head of the hit buffer or in the
+   decision stage. The queue takes none while it is full or a replay runs,
+   and none in the cycle after it took one, in which it writes that
+   operation's second row.
 #. Operations reach execute, or the wait queue, in the order in which they
    left select, and a replay goes ahead of them. A window hit behind a miss
    that is still in lookup or decision waits in the hit buffer, so that
    select takes an operation in every cycle. From a window miss on, every
-   window hit waits until two cycles after it left select, as a miss does,
-   until the slice has been idle for three cycles. Every operation then
-   executes three cycles after select, and the responses of one dispatch
-   leave the slices together. The head of the buffer joins the wait queue
-   when its entry's L2 read is pending, and waits while its entry has queued
-   operations. A hit waits in select while the buffer is full.
-#. An entry with an operation in execute (including one that waits for a
-   response slot), with a hit in the hit buffer, with a replay in flight,
-   with queued operations or with a pending fill is never chosen as a
-   victim. Select stalls when no other entry can be taken.
+   window hit waits until two cycles after it left select, as a miss does.
+   This paced mode ends with the third cycle after the slice falls idle, once
+   select and the stages between select and execute have been empty for two
+   cycles in a row. Every operation then executes three cycles after select,
+   and the responses of one dispatch leave the slices together. The head of
+   the buffer joins the wait queue when its entry's L2 read is pending, and
+   waits while its entry has queued operations. A hit on an entry with queued
+   operations never enters the buffer. It joins the wait queue straight from
+   select when the entry's read is pending and no operation is between select
+   and execute, and otherwise waits in select. A hit also waits in select
+   while the buffer is full.
+#. An entry with an operation in select, in execute (including one that waits
+   for a response slot) or in the write stage, with a hit in the hit buffer,
+   with a replay in flight, with queued operations or with a pending fill is
+   never chosen as a victim. Select stalls when no other entry can be taken.
 
 The forwarding loop of rule 3 is the execute stage. One 32-bit add or
 compare and the bypass mux must fit in a cycle. At the period of 1,176 ps,
@@ -544,14 +552,18 @@ listed in `Pipeline rules`_. Both check ownership, data, order and freedom
 from deadlock. ``make model`` runs them outside continuous integration, each
 within five minutes, and ``make -C model model-faults`` shows that breaking
 any one of the rules above is found. The message model leaves out the other
-slices of the L2 port and ticket wrap, and the pipeline model leaves out the
-cache and the L2, as the README of the model folder describes.
+slices of the L2 port and ticket wrap. The pipeline model leaves out the
+contents of the cache and the L2 and has a write-back buffer of one entry,
+as the README of the model folder describes.
 
 The models settled these points, which the rules above now state: a
 replacement writes back and invalidates both lines of its set, a refill
 updates the cache only when no line of its set is valid under another tag,
 the bypass holds its result while execute waits for a response slot, and an
-operation in select waits for a replay that its entry's fill has started.
+operation in select waits for a replay that its entry's fill has started,
+and a window hit joins the wait queue from select only with nothing between
+select and execute, since it would otherwise overtake an older hit on its
+entry that waits in the hit buffer.
 Stopping the tracker at the start of a flush, instead of dispatching the
 heads that come due, deadlocks the flush.
 

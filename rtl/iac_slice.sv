@@ -516,9 +516,9 @@ module iac_slice
   end
 
   // Pace window hits to the lookup's latency while misses flow
-  // From a window miss on, a window hit also reaches execute two cycles after it leaves select, until the
-  // slice has been idle for three cycles. Every operation then keeps one latency, so a cycle without a
-  // request leaves a slice in step with the others.
+  // From a window miss on, a window hit also reaches execute two cycles after it leaves select. The mode
+  // ends with the cycle that follows two idle cycles in a row. Every operation then keeps one latency, so a
+  // cycle without a request leaves a slice in step with the others.
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       paced <= 1'b0;
