@@ -116,7 +116,10 @@ slices' and meet them at a shader port. The response slots of a slice leave
 in order, and four of them cover exactly the four-cycle credit loop, so the
 wait stops that slice's execute stage, and the stall spreads to every slice
 through the dispatch. Eight slots a slice did not change this, since the
-slots still leave in order.
+slots still leave in order. On the RTL of items 1 to 6, a copy with eight
+in-order slots a slice (``RESPONSE_SLOTS`` of 8, so the slice's credits as
+well) let two of the twenty offset runs fall, to 3,400 (eight slices, offset
+100) and 2,692 (atomics on dirty texels, offset 200).
 
 With items 1 to 6 the committed workload reaches 4,000 in all nine spread
 runs, and two of the twenty offset runs still fall: atomics on dirty texels
