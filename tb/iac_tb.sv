@@ -44,6 +44,7 @@ module iac_tb;
   localparam logic [27:0] TAG_BASE = 28'h5A3_C001;
   localparam int ERROR_LIMIT = 10;
   localparam int STALL_LIMIT = 4000;
+  localparam int FILL_RETRY_LIMIT = 12;
   localparam int SEQUENCE_RING = 8192;
 
   typedef struct packed {
@@ -2908,44 +2909,123 @@ module iac_tb;
       record_check("set conflicts on every slice completed");
     endtask
 
-    // LOAD arriving around the fill of a texel with queued ADDs
-    task check_fill_under_select();
+    // One LOAD held behind two queued ADDs on a cold texel
+    task run_fill_round(input int round, input int latency, input int delay, output int offset, output bit answered);
       logic [39:0] texel;
       int unsigned first;
+
+      // Queue two ADDs behind the miss
+      set_l2(latency, latency, 1, 4);
+      texel = texel_address(round % 8, TAG_BASE ^ 28'h0B6_0000, 150 + round / 8, 0);
+      port_hold[1] = 1;
+      first = next_sequence;
+      push_operation(0, texel, OP_ADD, {4{32'h0000_0010}});
+      push_operation(0, texel, OP_ADD, {4{32'h0000_0200}});
+      load_check(1, texel);
+
+      // Release the LOAD after the delay
+      wait_transferred(first + 1, "REPLAY_HOLDS_INPUT ADDs");
+      wait_core(delay);
+      port_hold[1] = 0;
+      wait_idle("REPLAY_HOLDS_INPUT");
+
+      // Measure from the fill
+      answered = l2_answer_edge.exists(texel);
+      if (!answered) begin
+        record_error($sformatf("REPLAY_HOLDS_INPUT: no L2 read of the cold texel %010h", texel));
+        offset = 0;
+        return;
+      end
+      offset = int'(port_last_transfer_edge[1] - l2_answer_edge[texel]);
+    endtask
+
+    // LOAD arriving around the fill of a texel with queued ADDs
+    // The fill moves by up to three cycles from round to round with the write-backs of each set, so a
+    // fixed sweep can skip an offset. A missing offset is retried on fresh texels, first with the delay
+    // of its nearest neighbour and then with the last delay corrected by the offset that it gave.
+    task check_fill_under_select();
       int round;
       int offset;
+      bit answered;
       int lowest;
       int highest;
       bit offset_seen [int];
+      int offset_delay [int];
+      int offset_latency [int];
+      int wanted;
+      int nearest;
+      int target;
+      int retry_delay;
+      int retry_latency;
+      int retries;
       int gaps;
       record_step("REPLAY_HOLDS_INPUT: two ADDs queue behind a miss, and a LOAD follows 0 to 23 cycles later, with the L2 answering in 1 and in 4 cycles");
       round = 0;
       lowest = 1000;
       highest = -1000;
+
+      // Sweep the delay at both latencies
       for (int latency = 1; latency <= 4; latency += 3) begin
-        set_l2(latency, latency, 1, 4);
         for (int delay = 0; delay < 24; delay++) begin
-          texel = texel_address(round % 8, TAG_BASE ^ 28'h0B6_0000, 150 + round / 8, 0);
+          run_fill_round(round, latency, delay, offset, answered);
           round++;
-          port_hold[1] = 1;
-          first = next_sequence;
-          push_operation(0, texel, OP_ADD, {4{32'h0000_0010}});
-          push_operation(0, texel, OP_ADD, {4{32'h0000_0200}});
-          load_check(1, texel);
-          wait_transferred(first + 1, "REPLAY_HOLDS_INPUT ADDs");
-          wait_core(delay);
-          port_hold[1] = 0;
-          wait_idle("REPLAY_HOLDS_INPUT");
-          if (!l2_answer_edge.exists(texel)) begin
-            record_error($sformatf("REPLAY_HOLDS_INPUT: no L2 read of the cold texel %010h", texel));
-            continue;
-          end
-          offset = int'(port_last_transfer_edge[1] - l2_answer_edge[texel]);
+          if (!answered) continue;
           offset_seen[offset] = 1;
+          offset_delay[offset] = delay;
+          offset_latency[offset] = latency;
           if (offset < lowest) lowest = offset;
           if (offset > highest) highest = offset;
         end
       end
+
+      // Retry the missing offsets
+      retries = 0;
+      target = 1000;
+      while (retries < FILL_RETRY_LIMIT) begin
+
+        // Find the lowest missing offset
+        wanted = 1000;
+        for (int o = (lowest < -12) ? lowest : -12; o <= ((highest > 4) ? highest : 4); o++) begin
+          if (!offset_seen.exists(o)) begin
+            wanted = o;
+            break;
+          end
+        end
+        if (wanted == 1000) break;
+
+        // Start from the nearest offset, or correct the last retry by its miss
+        if (wanted != target) begin
+          nearest = 1000;
+          for (int distance = 1; distance < 64 && nearest == 1000; distance++) begin
+            if (offset_seen.exists(wanted + distance) && offset_delay[wanted + distance] >= distance) begin
+              nearest = wanted + distance;
+            end else if (offset_seen.exists(wanted - distance)) begin
+              nearest = wanted - distance;
+            end
+          end
+          if (nearest == 1000) break;
+          target = wanted;
+          retry_delay = offset_delay[nearest] + wanted - nearest;
+          retry_latency = offset_latency[nearest];
+        end else begin
+          retry_delay = retry_delay + wanted - offset;
+          if (retry_delay < 0) retry_delay = 0;
+        end
+
+        // Retry on a fresh texel
+        run_fill_round(round, retry_latency, retry_delay, offset, answered);
+        round++;
+        retries++;
+        if (!answered) break;
+        record_step($sformatf("REPLAY_HOLDS_INPUT: retry of offset %0d with a delay of %0d at latency %0d was taken at %0d", wanted, retry_delay, retry_latency, offset));
+        offset_seen[offset] = 1;
+        offset_delay[offset] = retry_delay;
+        offset_latency[offset] = retry_latency;
+        if (offset < lowest) lowest = offset;
+        if (offset > highest) highest = offset;
+      end
+
+      // Check for gaps
       gaps = 0;
       for (int o = lowest; o <= highest; o++) begin
         if (!offset_seen.exists(o)) begin
