@@ -609,10 +609,10 @@ data bank and 1.5 mW for each smaller macro, which is 9 mW for a slice and
 Size
 ====
 
-The block is planned at about 520,000 standard cells as placed, with 32
-SRAMs. The plan holds the counts that the flow measured on the frozen RTL at
-``WINDOW_DEPTH`` 24, rounded, and the project's cells check holds the placed
-total of both levels to it within 5% either way.
+The block is planned at about 594,000 standard cells as placed, with 32
+SRAMs. The plan holds the counts that the flow measured on the RTL of commit
+a72cd86 at ``WINDOW_DEPTH`` 24, rounded, and the project's cells check holds
+the placed total of both levels to it within 5% either way.
 
 .. list-table::
    :header-rows: 1
@@ -623,16 +623,16 @@ total of both levels to it within 5% either way.
      - As placed
      - First estimate
    * - Slice
-     - about 42,000
-     - about 54,000
+     - about 49,000
+     - about 63,000
      - 23,000
    * - Top
      - about 48,000
-     - about 88,000
+     - about 89,000
      - 17,000
    * - Block, eight slices and the top
      - 
-     - about 520,000
+     - about 594,000
      - about 201,000
 
 The first estimate counted too few flip-flops in each unit and almost no
@@ -640,25 +640,24 @@ repeaters, and it left out the clock trees and hold buffers. The plan is
 corrected to the measured counts. It is neither padded nor cut to meet the
 estimate, and no RTL changes for size.
 
-The plan's counts are those of the RTL frozen at commit 33e461f. The slice's
-hit buffer, select order and eight-entry write-back buffer (commits 2be6195
-and a72cd86) take its synthesis to 49,345 cells and its placement to 54,186 before the
-clock tree, against 41,723 and 45,973 on the earlier RTL (both counted on
-the same flow, the latter in run iac_top_ir_bumps_1). The plan is corrected from the
-first full run of that RTL.
+The RTL frozen at commit 33e461f gave 41,723 cells after synthesis and
+53,726 as placed in the slice, and 518,273 over the block (run
+make_signoff_1). The slice's hit buffer, select order and eight-entry
+write-back buffer (commits 2be6195 and a72cd86) add 7,618 cells after
+synthesis, and the flip-flops, repeaters and hold buffers that come with them
+add 9,439 as placed.
 
 Match-window depth moves the size most. A slice synthesizes to 41,719 cells
-at 24 entries, 46,463 at 32 and 58,191 at 48 (runs window_depth_24,
-window_depth_32 and window_depth_48), so ``WINDOW_DEPTH`` is 24, the allowed
-value nearest the first estimate.
+at 24 entries, 46,463 at 32 and 58,191 at 48 on the frozen RTL (runs
+window_depth_24, window_depth_32 and window_depth_48), so ``WINDOW_DEPTH`` is
+24, the allowed value nearest the first estimate.
 
-The tables below derive the plan from the final databases of run
-make_signoff_1, whose builds equal slice_route_6 and iac_top_route_9. Each
-standard cell is counted under the step that made it. Synthesis gives 41,723
+The tables below derive the plan from the databases of run make_signoff_5:
+the slice's final database and the top's database after its ECO. Each
+standard cell is counted under the step that made it. Synthesis gives 49,341
 cells for the slice and 47,787 for the top. These counts include the slice's
 four SRAMs, the top's eight slices, and the buffers that synthesis inserts,
-which placement removes (3,495 and 3,224) before it buffers the placed nets
-again.
+which placement removes before it buffers the placed nets again.
 
 .. list-table:: Slice cells as placed
    :header-rows: 1
@@ -668,22 +667,23 @@ again.
      - Count
      - Contents
    * - Flip-flops
-     - 10,930
+     - 12,413
      - By unit in the table below
    * - Logic
-     - 27,290
-     - Match compare, ALU, selects and control, with 196 clock gates
+     - 32,732
+     - Match compare, ALU, selects and control, with 202 clock gates
    * - Repeaters and buffers
-     - 8,104
+     - 9,492
      - Repair to the 90 ps transition limit, port buffers
    * - Clock tree
-     - 2,628
-     - Tree buffers, dummy loads and 332 padding buffers
+     - 2,018
+     - Tree buffers, the clock port's BUFx24, dummy loads and 188 padding
+       buffers
    * - Hold buffers
-     - 4,774
+     - 6,510
      - 
    * - Total
-     - 53,726
+     - 63,165
      - 
 
 .. list-table:: Slice flip-flops by unit
@@ -704,18 +704,17 @@ again.
      - 1,754
    * - Texel cache, with the valid and dirty bits of 512 texels
      - 1,024
-     - 1,144
-   * - Pipeline, write-back and L2 registers
+     - 1,273
+   * - Pipeline, hit buffer, write-back buffer and L2 registers
      - 700
-     - 2,119
+     - 3,473
    * - Total
      - 10,436
-     - 10,930
+     - 12,413
 
 The window's 24 entries hold about 179 flip-flops each, close to the 186
 bits that the estimate gave an entry. Every other unit holds more than the
-estimate counted, and 32 entries synthesize to 12,630 flip-flops (run
-window_depth_32).
+estimate counted. The eight-entry write-back buffer alone holds 1,393.
 
 .. list-table:: Top cells as placed
    :header-rows: 1
@@ -731,29 +730,29 @@ window_depth_32).
        request crossbar 740, pass-through 257, ring node 193, and 3,807
        lane, port and control registers
    * - Logic
-     - 26,903
+     - 26,918
      - Crossbar selects, arbiters, ticket tracker, ring node, with 106 clock
        gates
    * - Repeaters and buffers
-     - 33,309
+     - 34,188
      - Repair to the 90 ps transition limit on lanes up to about 450 um
-       long, and 4,407 buffers on wires over 50 um after global routing
-       (run iac_top_route_9), port buffers
+       long, and 3,580 buffers on wires over 50 um after global routing,
+       port buffers
    * - Clock tree
-     - 4,299
+     - 4,263
      - Trunk and tree buffers, dummy loads, and the delay buffers that pad
        the top's registers to the slices' insertion
    * - Hold buffers
-     - 6,309
+     - 5,776
      - 
    * - Total
-     - 88,465
+     - 88,790
      - 
 
 The first estimate counted about 9,600 flip-flops at the top and gave the L2
 arbiter 2,000 cells, without its queues. Over the block the count is
-8 x 53,726 + 88,465 = 518,273 standard cells (make own-checks in run
-make_signoff_1).
+8 x 63,165 + 88,790 = 594,110 standard cells (counted on make_signoff_5's
+databases).
 
 The limits' ``cells`` settings, 46,000 for the slice and 34,000 for the top,
 are twice each level's first estimate. The sign-off holds a level's

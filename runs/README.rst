@@ -593,3 +593,15 @@ of global routing and the DRC count that of the detailed router.
      - 8,758 of standard cells, utilization 0.544
      - cache_spread_1 (49,345 cells after synthesis, 54,186 placed; the worst path runs from select's hit
        register through the launch to the bank address; the floorplan checks pass)
+   * - make_signoff_5
+     - both levels of commit a72cd86's RTL and commit 67e7ca8's grid to GDS and views, on a folder with the
+       slice's synthesis, floorplan and placement; the slice's sign-off, the own scripts; the top's sign-off
+       was killed for memory beside flat timing
+     - +6.6 slice (sign-off), +8.8 top (ECO), +6.5 flat
+     - 0
+     - +6.9 slice (sign-off), +3.0 top (ECO), +6.6 flat at FF
+     - 0 (slice and top)
+     - 0 (slice and top, after the detailed route and every ECO round)
+     - 
+     - make_signoff_5 (slice SIGNOFF OPEN with the testbench of commit 8dd60f4, only the gate-level workload
+       at seeds 2 and 3 open; 594,110 cells as placed; the top's sign-off stopped for memory after 10 checks; its timing checks alone pass, setup +9.4 ps and hold +6.6 ps; flat timing misses the 595 ps insertion at 611.5 ps and has no clock pin over 60 ps)

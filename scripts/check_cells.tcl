@@ -6,7 +6,7 @@ proc fail {message} {
 }
 
 # Read the settings
-# The coalescer specification, section Size, plans the block at about 520,000 standard cells as placed
+# The coalescer specification, section Size, plans the block at about 594,000 standard cells as placed
 # with 32 memories, within 5% either way. The plan counts the final databases with their clock trees and
 # hold buffers, so a placed database from before the clock tree stage falls about 80,000 cells short.
 set slice_path build/iac_slice/6_final.odb
@@ -17,7 +17,7 @@ set top_path build/iac_top/6_final.odb
 if {[info exists ::env(TOP_ODB)]} {
   set top_path $::env(TOP_ODB)
 }
-set planned_cells 520000
+set planned_cells 594000
 if {[info exists ::env(CELLS_PLANNED)]} {
   set planned_cells $::env(CELLS_PLANNED)
 }
