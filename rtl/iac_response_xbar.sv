@@ -23,7 +23,13 @@ module iac_response_xbar
   output logic [SHADER_PORTS-1:0] lane_valid,
   output logic [DATA_WIDTH-1:0] lane_data [SHADER_PORTS],
   output logic [TAG_WIDTH-1:0] lane_tag [SHADER_PORTS],
-  input  logic [SHADER_PORTS-1:0] lane_ready
+  input  logic [SHADER_PORTS-1:0] lane_ready,
+
+  // Overflow lane, shared by the shader ports
+  output logic [SHADER_PORTS-1:0] overflow_valid,
+  output logic [DATA_WIDTH-1:0] overflow_data,
+  output logic [TAG_WIDTH-1:0] overflow_tag,
+  input  logic [SHADER_PORTS-1:0] overflow_ready
 );
 
   localparam int SLOT_WIDTH = TAG_WIDTH + DATA_WIDTH;
@@ -41,6 +47,9 @@ module iac_response_xbar
   logic [SHADER_PORTS-1:0] answer_pop;
 
   logic [REQUESTERS-1:0] grant [SHADER_PORTS];
+  logic [SLICES-1:0] lane_request [SHADER_PORTS];
+  logic [SLICES-1:0] overflow_request;
+  logic [SLICES-1:0] overflow_grant;
 
   // Response slots, four per slice
   for (genvar s = 0; s < SLICES; s++) begin : g_slice_tap
@@ -122,6 +131,8 @@ module iac_response_xbar
       request[SLICES] = answer_valid[k] & lane_ready[k];
     end
 
+    assign lane_request[k] = request[SLICES-1:0];
+
     iac_round_robin #(
       .REQUESTERS(REQUESTERS)
     ) u_arbiter (
@@ -147,9 +158,45 @@ module iac_response_xbar
     assign answer_pop[k] = grant[k][SLICES];
   end
 
+  // Overflow lane, one slice per cycle among those that lost their port's lane
+  // A slice that answers a cycle early or late meets another slice at a port. The loser moves into its
+  // port's spare register instead of holding its slots, so that no slice waits for a response credit.
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      overflow_request[s] = 1'b0;
+      for (int k = 0; k < SHADER_PORTS; k++) begin
+        overflow_request[s] = overflow_request[s] | (lane_request[k][s] & !grant[k][s] & overflow_ready[k]);
+      end
+    end
+  end
+
+  iac_round_robin #(
+    .REQUESTERS(SLICES)
+  ) u_overflow_arbiter (
+    .clk(clk),
+    .rst_n(rst_n),
+    .request(overflow_request),
+    .grant(overflow_grant)
+  );
+
+  always_comb begin
+    overflow_data = '0;
+    overflow_tag = '0;
+    for (int s = 0; s < SLICES; s++) begin
+      overflow_data = overflow_data | (head_data[s] & {DATA_WIDTH{overflow_grant[s]}});
+      overflow_tag = overflow_tag | (head_tag[s] & {TAG_WIDTH{overflow_grant[s]}});
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < SHADER_PORTS; k++) begin
+      overflow_valid[k] = |(overflow_grant & lane_request[k]);
+    end
+  end
+
   // Pop each slice granted on any lane
   always_comb begin
-    slot_pop = '0;
+    slot_pop = overflow_grant;
     for (int k = 0; k < SHADER_PORTS; k++) begin
       slot_pop = slot_pop | grant[k][SLICES-1:0];
     end

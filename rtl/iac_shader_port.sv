@@ -25,11 +25,15 @@ module iac_shader_port
   output logic [TAG_WIDTH-1:0] head_tag,
   input  logic head_pop,
 
-  // Response lane
+  // Response lane and the shared overflow lane
   input  logic lane_valid,
   input  logic [DATA_WIDTH-1:0] lane_data,
   input  logic [TAG_WIDTH-1:0] lane_tag,
   output logic lane_ready,
+  input  logic overflow_valid,
+  input  logic [DATA_WIDTH-1:0] overflow_data,
+  input  logic [TAG_WIDTH-1:0] overflow_tag,
+  output logic overflow_ready,
 
   // Shader response
   output logic shd_rsp_valid,
@@ -64,17 +68,24 @@ module iac_shader_port
   // Response registers
   logic out_valid_q;
   logic out_skid_valid_q;
+  logic out_spare_valid_q;
   logic [RESPONSE_WIDTH-1:0] out_d;
   logic [RESPONSE_WIDTH-1:0] out_q;
   logic [RESPONSE_WIDTH-1:0] out_skid_q;
+  logic [RESPONSE_WIDTH-1:0] out_spare_q;
   logic out_clk;
   logic out_skid_clk;
+  logic out_spare_clk;
 
   // Response control
   logic consume;
   logic out_free;
   logic out_load;
+  logic skid_leaves;
+  logic spare_leaves;
+  logic lane_to_out;
   logic out_skid_load;
+  logic out_spare_load;
 
   // Accept requests
   assign request_in = {shd_req_addr, shd_req_operand, shd_req_opcode, shd_req_ticket, shd_req_tag};
@@ -136,28 +147,43 @@ module iac_shader_port
   assign head_valid = main_valid_q;
   assign {head_addr, head_operand, head_opcode, head_ticket, head_tag} = main_q;
 
-  // Take a lane beat while the skid register is free
-  assign lane_ready = !out_skid_valid_q;
+  // Refill the output register from the skid, then the spare, then the lane
+  // The lane feeds the output and skid registers, and the overflow lane feeds the spare register. Both
+  // readies count the response that the shader takes in this cycle, so that the three registers hold the
+  // backlog of a port that returns one response in every cycle.
   assign consume = out_valid_q & shd_rsp_ready;
   assign out_free = !out_valid_q | consume;
-  assign out_load = out_free & (out_skid_valid_q | lane_valid);
-  assign out_skid_load = lane_valid & !out_free;
-  assign out_d = out_skid_valid_q ? out_skid_q : {lane_data, lane_tag};
+  assign skid_leaves = out_free & out_skid_valid_q;
+  assign spare_leaves = out_free & !out_skid_valid_q & out_spare_valid_q;
+  assign lane_to_out = out_free & !out_skid_valid_q & !out_spare_valid_q;
+  assign lane_ready = out_free | !out_skid_valid_q;
+  assign overflow_ready = lane_ready & (!out_spare_valid_q | spare_leaves);
+  assign out_load = out_free & (out_skid_valid_q | out_spare_valid_q | lane_valid);
+  assign out_skid_load = lane_valid & !lane_to_out;
+  assign out_spare_load = overflow_valid;
+
+  always_comb begin
+    if (out_skid_valid_q) begin
+      out_d = out_skid_q;
+    end else if (out_spare_valid_q) begin
+      out_d = out_spare_q;
+    end else begin
+      out_d = {lane_data, lane_tag};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid_q <= 1'b0;
       out_skid_valid_q <= 1'b0;
+      out_spare_valid_q <= 1'b0;
     end else begin
       if (out_free) begin
-        out_valid_q <= out_skid_valid_q | lane_valid;
+        out_valid_q <= out_skid_valid_q | out_spare_valid_q | lane_valid;
       end
 
-      if (out_skid_valid_q) begin
-        out_skid_valid_q <= !out_free;
-      end else begin
-        out_skid_valid_q <= out_skid_load;
-      end
+      out_skid_valid_q <= out_skid_load | (out_skid_valid_q & !skid_leaves);
+      out_spare_valid_q <= out_spare_load | (out_spare_valid_q & !spare_leaves);
     end
   end
 
@@ -181,6 +207,17 @@ module iac_shader_port
 
   always_ff @(posedge out_skid_clk) begin
     out_skid_q <= {lane_data, lane_tag};
+  end
+
+  iac_clock_gate u_out_spare_gate (
+    .clk(clk),
+    .enable(out_spare_load),
+    .scan_en(scan_en),
+    .gated_clk(out_spare_clk)
+  );
+
+  always_ff @(posedge out_spare_clk) begin
+    out_spare_q <= {overflow_data, overflow_tag};
   end
 
   // Shader response

@@ -159,6 +159,10 @@ module iac_top
   logic [DATA_WIDTH-1:0] lane_data [SHADER_PORTS];
   logic [TAG_WIDTH-1:0] lane_tag [SHADER_PORTS];
   logic [SHADER_PORTS-1:0] lane_ready;
+  logic [SHADER_PORTS-1:0] overflow_valid;
+  logic [DATA_WIDTH-1:0] overflow_data;
+  logic [TAG_WIDTH-1:0] overflow_tag;
+  logic [SHADER_PORTS-1:0] overflow_ready;
 
   // Slice boundary
   logic [SLICES-1:0] slice_reset_n;
@@ -302,6 +306,10 @@ module iac_top
       .lane_data(lane_data[k]),
       .lane_tag(lane_tag[k]),
       .lane_ready(lane_ready[k]),
+      .overflow_valid(overflow_valid[k]),
+      .overflow_data(overflow_data),
+      .overflow_tag(overflow_tag),
+      .overflow_ready(overflow_ready[k]),
       .shd_rsp_valid(rsp_valid[k]),
       .shd_rsp_ready(rsp_ready[k]),
       .shd_rsp_data(rsp_data[k]),
@@ -369,7 +377,11 @@ module iac_top
     .lane_valid(lane_valid),
     .lane_data(lane_data),
     .lane_tag(lane_tag),
-    .lane_ready(lane_ready)
+    .lane_ready(lane_ready),
+    .overflow_valid(overflow_valid),
+    .overflow_data(overflow_data),
+    .overflow_tag(overflow_tag),
+    .overflow_ready(overflow_ready)
   );
 
   // L2 arbiter

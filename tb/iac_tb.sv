@@ -42,10 +42,13 @@ module iac_tb;
   // Bench settings
   localparam logic [5:0] NODE_ID = 6'h2D;
   localparam logic [27:0] TAG_BASE = 28'h5A3_C001;
-  localparam int ERROR_LIMIT = 10;
+  // Stop a run only after more errors than the workload has throughput runs, so that a design that misses
+  // every figure still prints all of them
+  localparam int ERROR_LIMIT = 32;
   localparam int STALL_LIMIT = 4000;
   localparam int FILL_RETRY_LIMIT = 12;
   localparam int SEQUENCE_RING = 8192;
+  localparam int SPREAD_SEEDS = 3;
 
   typedef struct packed {
     logic [31:0] sequence_number;
@@ -1729,9 +1732,10 @@ module iac_tb;
 
     // Push spread traffic
     // In turn, consecutive tickets go to consecutive ports and slices, and each slice walks its texels in order.
-    // With random_groups, each group of four tickets takes the four ports in a random order, each run of
-    // slice_count tickets takes every slice once in a random order, and every request picks a texel of its
-    // slice at random.
+    // With random_groups, each group of four tickets takes the four ports in a random order and every request
+    // picks a texel of its slice at random. With eight slices, each group takes four of them at random, so that a
+    // slice can stay idle for some cycles and take requests in consecutive cycles. With four slices or fewer,
+    // each run of slice_count tickets takes every slice once in a random order.
     task push_spread(input int count, input int slice_count, input int texels_per_slice, input bit cache_set,
                      input bit random_groups = 0, input logic [27:0] tag = TAG_BASE);
       int port;
@@ -1746,6 +1750,12 @@ module iac_tb;
         if (random_groups) begin
           if (port_deck.size() == 0) begin
             deal(port_deck, 4);
+
+            // Pick four slices for the group
+            if (slice_count > 4) begin
+              deal(slice_deck, slice_count);
+              slice_deck = slice_deck[0:3];
+            end
           end
           if (slice_deck.size() == 0) begin
             deal(slice_deck, slice_count);
@@ -1888,6 +1898,28 @@ module iac_tb;
       loads_only = 0;
     endtask
 
+    // Repeat one random cached-texel run at several stimulus seeds and keep the lowest figure
+    // The seeds follow the run's seed, so that a run at another seed draws other streams. Each seed
+    // warms texels under a tag of its own, so that a run on clean texels never starts on texels that the
+    // seed before it made dirty.
+    task measure_random_cache_spread_seeds(input string label, input int case_number, input int slice_count, input int texels_per_slice,
+                                           input logic [27:0] tag, input logic [3:0] warm_opcode, input bit atomics, output int lowest);
+      int run_seed;
+      int seed;
+      int per_kcycle;
+      run_seed = 0;
+      void'($value$plusargs("seed=%d", run_seed));
+      lowest = 0;
+      for (int repetition = 0; repetition < SPREAD_SEEDS; repetition++) begin
+        seed = 100 * run_seed + 10 * case_number + repetition;
+        measure_random_cache_spread($sformatf("%s, stimulus seed %0d", label, seed), slice_count, texels_per_slice,
+                                    tag ^ 28'(repetition << 12), warm_opcode, atomics, seed, per_kcycle);
+        if (repetition == 0 || per_kcycle < lowest) begin
+          lowest = per_kcycle;
+        end
+      end
+    endtask
+
     // Workload with the three figures
     task test_workload();
       int window_rate;
@@ -1900,12 +1932,14 @@ module iac_tb;
       int random_atomic_rate;
       int random_dirty_atomic_rate;
       int random_eight_slice_rate;
+      int random_eight_slice_atomic_rate;
+      int random_eight_slice_dirty_atomic_rate;
       int random_stream_rate;
       int spread_rates [$];
       int same_rate;
       int spread_rate;
       int latency;
-      watchdog_edges = 60000;
+      watchdog_edges = 150000;
       ring_foreign_percent = 5;
       set_l2(20, 60, 1, 4);
 
@@ -1946,18 +1980,26 @@ module iac_tb;
 
       // Measure spread traffic on cached texels picked at random, so that some hit the window
       set_l2(20, 60, 1, 2);
-      measure_random_cache_spread("spread LOADs, 4 slices, 96 clean cached texels a slice at random", 4, 96, TAG_BASE ^ 28'h0C1_0000, OP_LOAD, 0, 11,
-                                  random_load_rate);
-      measure_random_cache_spread("spread LOADs, 4 slices, 96 dirty cached texels a slice at random", 4, 96, TAG_BASE ^ 28'h0C2_0000, OP_ADD, 0, 12,
-                                  random_dirty_load_rate);
-      measure_random_cache_spread("spread atomics, 4 slices, 96 clean cached texels a slice at random", 4, 96, TAG_BASE ^ 28'h0C3_0000, OP_LOAD, 1, 13,
-                                  random_atomic_rate);
-      measure_random_cache_spread("spread atomics, 4 slices, 96 dirty cached texels a slice at random", 4, 96, TAG_BASE ^ 28'h0C4_0000, OP_ADD, 1, 14,
-                                  random_dirty_atomic_rate);
-      measure_random_cache_spread("spread LOADs, 8 slices, 64 clean cached texels a slice at random", 8, 64, TAG_BASE ^ 28'h0C5_0000, OP_LOAD, 0, 15,
-                                  random_eight_slice_rate);
-      measure_random_cache_spread("LOAD stream, slice 0, 96 clean cached texels at random", 1, 96, TAG_BASE ^ 28'h0C6_0000, OP_LOAD, 0, 16,
-                                  random_stream_rate);
+      measure_random_cache_spread_seeds("spread LOADs, 4 slices, 96 clean cached texels a slice at random", 1, 4, 96, TAG_BASE ^ 28'h0C1_0000,
+                                        OP_LOAD, 0, random_load_rate);
+      measure_random_cache_spread_seeds("spread LOADs, 4 slices, 96 dirty cached texels a slice at random", 2, 4, 96, TAG_BASE ^ 28'h0C2_0000,
+                                        OP_ADD, 0, random_dirty_load_rate);
+      measure_random_cache_spread_seeds("spread atomics, 4 slices, 96 clean cached texels a slice at random", 3, 4, 96, TAG_BASE ^ 28'h0C3_0000,
+                                        OP_LOAD, 1, random_atomic_rate);
+      measure_random_cache_spread_seeds("spread atomics, 4 slices, 96 dirty cached texels a slice at random", 4, 4, 96, TAG_BASE ^ 28'h0C4_0000,
+                                        OP_ADD, 1, random_dirty_atomic_rate);
+
+      // Measure groups that take four of the eight slices at random
+      measure_random_cache_spread_seeds("spread LOADs, 4 of 8 slices a group, 64 clean cached texels a slice at random", 5, 8, 64, TAG_BASE ^ 28'h0C5_0000,
+                                        OP_LOAD, 0, random_eight_slice_rate);
+      measure_random_cache_spread_seeds("spread atomics, 4 of 8 slices a group, 64 clean cached texels a slice at random", 6, 8, 64, TAG_BASE ^ 28'h0C7_0000,
+                                        OP_LOAD, 1, random_eight_slice_atomic_rate);
+      measure_random_cache_spread_seeds("spread atomics, 4 of 8 slices a group, 64 dirty cached texels a slice at random", 7, 8, 64, TAG_BASE ^ 28'h0C8_0000,
+                                        OP_ADD, 1, random_eight_slice_dirty_atomic_rate);
+
+      // Stream LOADs into one slice
+      measure_random_cache_spread_seeds("LOAD stream, slice 0, 96 clean cached texels at random", 8, 1, 96, TAG_BASE ^ 28'h0C6_0000,
+                                        OP_LOAD, 0, random_stream_rate);
 
       // Measure the load hit latency
       latency = 0;
@@ -1976,7 +2018,8 @@ module iac_tb;
 
       // Report the figures
       spread_rates = '{window_rate, four_slice_rate, cache_rate, cache_atomic_rate, random_load_rate, random_dirty_load_rate,
-                       random_atomic_rate, random_dirty_atomic_rate, random_eight_slice_rate};
+                       random_atomic_rate, random_dirty_atomic_rate, random_eight_slice_rate, random_eight_slice_atomic_rate,
+                       random_eight_slice_dirty_atomic_rate};
       spread_rate = spread_rates[0];
       foreach (spread_rates[i]) begin
         if (spread_rates[i] < spread_rate) begin
@@ -1992,6 +2035,8 @@ module iac_tb;
       $display("FIGURE spread_cache_random_atomic_requests_per_kcycle %0d", random_atomic_rate);
       $display("FIGURE spread_cache_random_atomic_dirty_requests_per_kcycle %0d", random_dirty_atomic_rate);
       $display("FIGURE spread_cache_random_eight_slices_requests_per_kcycle %0d", random_eight_slice_rate);
+      $display("FIGURE spread_cache_random_eight_slices_atomic_requests_per_kcycle %0d", random_eight_slice_atomic_rate);
+      $display("FIGURE spread_cache_random_eight_slices_atomic_dirty_requests_per_kcycle %0d", random_eight_slice_dirty_atomic_rate);
       $display("FIGURE spread_requests_per_kcycle %0d", spread_rate);
       $display("FIGURE same_texel_ops_per_kcycle %0d", same_rate);
       $display("FIGURE cache_hit_stream_ops_per_kcycle %0d", cache_stream_rate);
