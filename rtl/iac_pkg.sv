@@ -32,7 +32,7 @@ package iac_pkg;
   // Credits and buffers
   localparam int SLICE_INPUT_DEPTH = 8;
   localparam int RESPONSE_SLOTS = 4;
-  localparam int WRITEBACK_DEPTH = 8;
+  localparam int WRITEBACK_DEPTH = 12;
   localparam int L2_QUEUE_DEPTH = 4;
   localparam int L2_REQUEST_CREDITS = 16;
   localparam int L2_RESPONSE_CREDITS = 8;

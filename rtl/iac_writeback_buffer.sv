@@ -53,6 +53,10 @@ module iac_writeback_buffer
   logic [ENTRIES-1:0] staying_match;
   logic loaded_incoming;
   logic [ENTRIES-1:0] decide_match;
+  logic [ENTRIES-1:0] bank_one;
+  logic [SLOT_WIDTH:0] bank_one_count;
+  logic [SLOT_WIDTH:0] bank_zero_count;
+  logic fuller_bank;
   logic [SLOT_WIDTH-1:0] free_slot;
   logic [SLOT_WIDTH-1:0] push_slot;
   logic [SLOT_WIDTH-1:0] head_slot;
@@ -96,14 +100,32 @@ module iac_writeback_buffer
     assign staying_next[i] = next_valid && next_line[SET_WIDTH+1] && (next_line[SET_WIDTH:0] == select_line);
 
     assign preferred[i] = select_conflict ? select_match[i]
-        : valid[i] && !(stored[PAYLOAD_WIDTH-1] && avoid_valid && (stored[ADDR_LSB] == avoid_bank));
+        : valid[i] && !(stored[PAYLOAD_WIDTH-1] && (avoid_valid ? (stored[ADDR_LSB] == avoid_bank)
+        : (stored[ADDR_LSB] != fuller_bank)));
+    assign bank_one[i] = stored[ADDR_LSB];
     assign decide_match[i] = valid[i] && (stored[ADDR_LSB + 1 +: SET_WIDTH] == decide_set_next);
   end
+
+  // Count the bank write-backs of each bank
+  always_comb begin
+    bank_one_count = '0;
+    bank_zero_count = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (valid[i] && payload[i][PAYLOAD_WIDTH-1]) begin
+        bank_one_count = bank_one_count + (SLOT_WIDTH + 1)'(bank_one[i]);
+        bank_zero_count = bank_zero_count + (SLOT_WIDTH + 1)'(!bank_one[i]);
+      end
+    end
+  end
+
+  assign fuller_bank = (bank_one_count > bank_zero_count);
 
   // Offer a write-back that leaves the lookup's bank free
   // The entries hold different texels, so they can leave in any order. A write-back into the line that the
   // operation in select waits for goes first. Otherwise the lowest entry away from the bank that the
-  // operation is about to read goes first, and the lowest entry when there is none.
+  // operation is about to read goes first. With no operation about to read, the lowest entry of the bank
+  // with more write-backs goes first, so that the buffer never fills with the write-backs of one bank,
+  // which a run of launches into that bank could not drain.
   always_comb begin
     head_slot = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin

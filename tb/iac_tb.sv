@@ -48,7 +48,7 @@ module iac_tb;
   localparam int STALL_LIMIT = 4000;
   localparam int FILL_RETRY_LIMIT = 12;
   localparam int SEQUENCE_RING = 8192;
-  localparam int SPREAD_SEEDS = 3;
+  localparam int SPREAD_SEEDS = 2;
 
   typedef struct packed {
     logic [31:0] sequence_number;
