@@ -167,6 +167,8 @@ module iac_l2_arbiter
       .clk(clk),
       .rst_n(rst_n),
       .request(request),
+      .enable(1'b1),
+      .choice(),
       .grant(grant)
     );
 

@@ -47,6 +47,7 @@ module iac_response_xbar
   logic [SHADER_PORTS-1:0] answer_pop;
 
   logic [REQUESTERS-1:0] grant [SHADER_PORTS];
+  logic [REQUESTERS-1:0] choice [SHADER_PORTS];
   logic [SLICES-1:0] lane_request [SHADER_PORTS];
   logic [SLICES-1:0] overflow_request;
   logic [SLICES-1:0] overflow_grant;
@@ -119,6 +120,7 @@ module iac_response_xbar
   end
 
   // Lanes, an 8:1 select per shader port plus its own answers
+  // The port's ready depends on the shader's ready in this cycle, so it only gates the grant.
   for (genvar k = 0; k < SHADER_PORTS; k++) begin : g_lane
     logic [REQUESTERS-1:0] request;
     logic [DATA_WIDTH-1:0] data;
@@ -126,9 +128,9 @@ module iac_response_xbar
 
     always_comb begin
       for (int s = 0; s < SLICES; s++) begin
-        request[s] = head_valid[s] & (head_port[s] == 2'(k)) & lane_ready[k];
+        request[s] = head_valid[s] & (head_port[s] == 2'(k));
       end
-      request[SLICES] = answer_valid[k] & lane_ready[k];
+      request[SLICES] = answer_valid[k];
     end
 
     assign lane_request[k] = request[SLICES-1:0];
@@ -139,6 +141,8 @@ module iac_response_xbar
       .clk(clk),
       .rst_n(rst_n),
       .request(request),
+      .enable(lane_ready[k]),
+      .choice(choice[k]),
       .grant(grant[k])
     );
 
@@ -158,14 +162,14 @@ module iac_response_xbar
     assign answer_pop[k] = grant[k][SLICES];
   end
 
-  // Overflow lane, one slice per cycle among those that lost their port's lane
-  // A slice that answers a cycle early or late meets another slice at a port. The loser moves into its
-  // port's spare register instead of holding its slots, so that no slice waits for a response credit.
+  // Overflow lane, one slice per cycle among those that its port's lane did not choose
+  // A slice that answers a cycle early or late meets another slice at a port. The other head moves into
+  // its port's spare register instead of holding its slots, so that no slice waits for a response credit.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       overflow_request[s] = 1'b0;
       for (int k = 0; k < SHADER_PORTS; k++) begin
-        overflow_request[s] = overflow_request[s] | (lane_request[k][s] & !grant[k][s] & overflow_ready[k]);
+        overflow_request[s] = overflow_request[s] | (lane_request[k][s] & !choice[k][s] & overflow_ready[k]);
       end
     end
   end
@@ -176,6 +180,8 @@ module iac_response_xbar
     .clk(clk),
     .rst_n(rst_n),
     .request(overflow_request),
+    .enable(1'b1),
+    .choice(),
     .grant(overflow_grant)
   );
 

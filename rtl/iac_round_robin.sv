@@ -5,6 +5,8 @@ module iac_round_robin #(
   input  logic clk,
   input  logic rst_n,
   input  logic [REQUESTERS-1:0] request,
+  input  logic enable,
+  output logic [REQUESTERS-1:0] choice,
   output logic [REQUESTERS-1:0] grant
 );
 
@@ -24,7 +26,10 @@ module iac_round_robin #(
     end
   end
 
-  assign grant = (|masked_request) ? masked_first : request_first;
+  // Grant the choice while enabled
+  // The choice does not depend on enable, so that a late enable gates only the last stage.
+  assign choice = (|masked_request) ? masked_first : request_first;
+  assign grant = choice & {REQUESTERS{enable}};
 
   // Remember which requesters lie above the grant
   always_comb begin

@@ -148,16 +148,16 @@ module iac_shader_port
   assign {head_addr, head_operand, head_opcode, head_ticket, head_tag} = main_q;
 
   // Refill the output register from the skid, then the spare, then the lane
-  // The lane feeds the output and skid registers, and the overflow lane feeds the spare register. Both
-  // readies count the response that the shader takes in this cycle, so that the three registers hold the
-  // backlog of a port that returns one response in every cycle.
+  // The lane feeds the output and skid registers, and the overflow lane feeds the empty spare register.
+  // The lane's ready counts the response that the shader takes in this cycle, so that the three registers
+  // hold the backlog of a port that returns one response in every cycle.
   assign consume = out_valid_q & shd_rsp_ready;
   assign out_free = !out_valid_q | consume;
   assign skid_leaves = out_free & out_skid_valid_q;
   assign spare_leaves = out_free & !out_skid_valid_q & out_spare_valid_q;
   assign lane_to_out = out_free & !out_skid_valid_q & !out_spare_valid_q;
   assign lane_ready = out_free | !out_skid_valid_q;
-  assign overflow_ready = lane_ready & (!out_spare_valid_q | spare_leaves);
+  assign overflow_ready = !out_spare_valid_q;
   assign out_load = out_free & (out_skid_valid_q | out_spare_valid_q | lane_valid);
   assign out_skid_load = lane_valid & !lane_to_out;
   assign out_spare_load = overflow_valid;
