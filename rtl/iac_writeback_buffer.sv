@@ -56,7 +56,7 @@ module iac_writeback_buffer
   logic [ENTRIES-1:0] bank_one;
   logic [SLOT_WIDTH:0] bank_one_count;
   logic [SLOT_WIDTH:0] bank_zero_count;
-  logic fuller_bank;
+  logic fuller_bank_q;
   logic [SLOT_WIDTH-1:0] free_slot;
   logic [SLOT_WIDTH-1:0] push_slot;
   logic [SLOT_WIDTH-1:0] head_slot;
@@ -101,7 +101,7 @@ module iac_writeback_buffer
 
     assign preferred[i] = select_conflict ? select_match[i]
         : valid[i] && !(stored[PAYLOAD_WIDTH-1] && (avoid_valid ? (stored[ADDR_LSB] == avoid_bank)
-        : (stored[ADDR_LSB] != fuller_bank)));
+        : (stored[ADDR_LSB] != fuller_bank_q)));
     assign bank_one[i] = stored[ADDR_LSB];
     assign decide_match[i] = valid[i] && (stored[ADDR_LSB + 1 +: SET_WIDTH] == decide_set_next);
   end
@@ -118,7 +118,14 @@ module iac_writeback_buffer
     end
   end
 
-  assign fuller_bank = (bank_one_count > bank_zero_count);
+  // Register the fuller bank, a cycle late, to keep the counts off the offer's path
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fuller_bank_q <= 1'b0;
+    end else begin
+      fuller_bank_q <= (bank_one_count > bank_zero_count);
+    end
+  end
 
   // Offer a write-back that leaves the lookup's bank free
   // The entries hold different texels, so they can leave in any order. A write-back into the line that the
