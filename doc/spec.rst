@@ -35,7 +35,7 @@ the eight slices, the logic that they share and the pass-through pipeline.
      - Contents
    * - Shader ports
      - ``iac_shader_port`` (4)
-     - Input skid register pair, response output register
+     - Input skid register pair, response output, skid and spare registers
    * - Ticket tracker
      - ``iac_ticket_tracker``
      - ``next_ticket``, head compare, dispatch mask, request credits of the
@@ -45,8 +45,9 @@ the eight slices, the logic that they share and the pass-through pipeline.
      - Four request lanes along the spine, one 4:1 tap per slice
    * - Response crossbar
      - ``iac_response_xbar``
-     - One response lane per port, four response slots per slice, an 8:1
-       select per port with round-robin grant
+     - One response lane per port and one overflow lane for all ports,
+       four response slots per slice, an 8:1 select per lane with
+       round-robin grant
    * - L2 arbiter
      - ``iac_l2_arbiter``
      - Two ports, each shared by the four slices whose number has the same
@@ -314,12 +315,56 @@ is ten cycles, which leaves one cycle of margin.
 Inside the slice, a request sampled at the slice pin on edge *t* gives its
 response at the slice pin after edge *t* + 3.
 
+Response path
+-------------
+
+Each slice's responses enter its four response slots in the spine, which
+leave in order. Each shader port has a lane with an 8:1 select over the
+slots' heads that are for the port, plus its own answer queue, and a
+round-robin grant. At four requests per cycle every port returns a response
+in every cycle, so a port has no spare cycle in which to catch up when two
+slices' heads for it arrive together. The top therefore has one overflow
+lane, shared by the four ports. In each cycle it takes one head that lost its
+port's grant, chosen round-robin over the slices, and moves it into that
+port's spare register. The slot pops, so the slice's credit returns as if its
+port had taken it, and the slots behind it are not held.
+
+Each shader port has three response registers. The output register drives
+the port, the skid register takes the lane's response when the output
+register is busy, and the spare register takes the overflow lane's. The
+output register refills from the skid register first, then from the spare,
+then straight from the lane, since the order of responses on a port is free.
+Both readies count the response that the shader takes in the same cycle, so
+the three registers hold a backlog of two responses while the port still
+returns one per cycle. A response in the spare register leaves as soon as the
+skid register is empty, which happens whenever the port's backlog falls to
+one.
+
+.. list-table:: Response readies of a shader port
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Ready
+     - Condition
+   * - Lane
+     - The output register is free in this cycle, or the skid register is
+       empty
+   * - Overflow lane
+     - The lane is ready, and the spare register is empty or leaves in this
+       cycle
+
+The readies depend on ``shd_rsp_ready`` in the same cycle, so the path from
+that input runs through the lane grants and the overflow grant to the slots'
+read pointers and to the three registers. It starts 470 ps into the cycle at
+the input budget and ends at registers whose clock arrives after the insertion
+delay.
+
 Other top units
 ---------------
 
 The response crossbar gives each shader port an 8:1 select over the slices'
 response slots with a round-robin grant, and answers duplicates and unused
-opcodes on their own ports. The L2 arbiter takes the four slices of a port in
+opcodes on their own ports. `Response path`_ describes the overflow lane. The L2 arbiter takes the four slices of a port in
 round-robin order, adds the slice bits to the address and to the id, and
 routes each response to the slice named by its id bits [7:6] and the port.
 The ring node removes its own requests from the ring, forwards every other
@@ -478,12 +523,24 @@ Rule 2 keeps a later refill of the same line from being overwritten, since a
 victim whose line now holds another tag goes to the L2 and stays on its own
 L2 port. Note that an operation whose texel misses the window and hits the
 cache needs two bank accesses when its victim is dirty, a read of its own
-texel and a write of the victim. The write-back buffer holds eight victims,
+texel and a write of the victim. The write-back buffer holds twelve victims,
 each a different texel, so they can leave in any order. Each cycle it offers
 the lowest entry whose bank the operation in select does not read, and the
-write is made when that bank is free. A full buffer forces its offered entry
-out and takes the new victim in its place, and the slice stalls only when
-every entry is in the bank that the lookup reads.
+write is made when that bank is free. When no operation in select is about
+to read, it offers the lowest entry of the bank that holds more of the
+buffered write-backs. A full buffer forces its offered entry out and takes
+the new victim in its place, and the slice stalls only when every entry is
+in the bank that the lookup reads.
+
+On random traffic over cached dirty texels at one operation per cycle, about
+three operations in four launch a read and push a dirty victim, so the two
+banks take about 1.5 accesses per cycle and the buffer drains at most one
+write-back per cycle. With eight entries and no bank rule, the buffer filled
+with write-backs of one bank often enough to cost a slice one cycle in about
+every 6,000 (run cache_spread_2). A slice at one request per cycle never
+makes up a lost cycle, and each one beyond the single spare request credit
+stops the dispatch for a cycle. The twelve entries and the bank rule removed
+every such stall in the runs of that record.
 
 Spread traffic must reach four requests per cycle on texels in the cache as
 well as in the window. Operations that hit the cache therefore never pass
@@ -497,19 +554,12 @@ instead, so that the decision stage never waits and the lookup behind it
 never has to read again. Two hits at most wait at a time, which the two
 entries of the hit buffer hold.
 
-At four requests per cycle, each slice takes one request and gives one
-response in every cycle, and so does each shader port. A slice that loses a
-cycle falls one cycle behind the others for good, and its responses then
-meet those of another slice at a shader port. The response slots of a slice
-leave in order, and four slots cover exactly the four-cycle credit loop, so
-a response that waits a cycle for its port stops its slice's execute stage
-for a cycle. Such a stall spreads to the other slices through the dispatch,
-and the block settles below four requests per cycle. The block therefore
-holds four requests per cycle only while no slice loses a cycle. A single
-lost cycle, such as a launch that a forced write-back into the same bank turns
-down, takes it to between 2,700 and 3,600 requests per 1,000 cycles on random
-cached-texel traffic, which misses the specification's rate. The testbench's
-random runs reach 4,000, and 2 of 20 such runs with other seeds fall.
+At four requests per cycle, each slice of a group takes one request and gives
+one response in every cycle, and so does each shader port. A slice that has
+lost a cycle, or one that answers a window hit early after it fell idle,
+gives responses that meet another slice's at a shader port.
+`Response path`_ gives how the top takes such a response without stopping
+the slice.
 
 Wait queue
 ----------
@@ -768,10 +818,10 @@ Slice outline
 
 The slice area is the standard-cell area after scan swap plus the 3,545 um2
 of macros, divided by the starting utilization. The plan below used 0.52.
-The flow sets 0.58, which keeps the slice at the outline of 100.656 by
+The flow sets 0.606, which keeps the slice at the outline of 100.656 by
 204.120 um that the RTL of the first layouts gave at 0.52, after the hit
-buffer, the operation order and the eight-entry write-back buffer took the
-cells after scan swap from 6,997 to 8,242 um2. The top's outline then stays
+buffer, the operation order and the twelve-entry write-back buffer took the
+cells after scan swap from 6,997 to 8,769 um2. The top's outline then stays
 within the specification's die area of 230,000 um2. With the first estimate
 above, each flip-flop becomes a scan flip-flop of 0.3645 um2 and the other
 cells average 0.09 um2:
@@ -1172,7 +1222,9 @@ From the freeze on, a change to the RTL is made as an ECO on the frozen
 database, with the RTL change as a patch in ``eco/`` and a sign-off
 configuration of its own, so that make still rebuilds the frozen design, or
 in a new layout of both levels. The slice changed at commits 2be6195 and
-a72cd86 for the
-throughput on cached texels (the hit buffer, the select order and the
-eight-entry write-back buffer), and both levels are laid out again from it,
-because the top's M9 straps change in the same run.
+a72cd86 for the throughput on cached texels (the hit buffer, the select
+order and the eight-entry write-back buffer), and both levels were laid out
+again from it, because the top's M9 straps changed in the same run. The
+response path's overflow lane and spare registers and the twelve-entry
+write-back buffer with its bank rule (commits b7c47bc to 5357cc0) complete
+that throughput, and both levels are laid out again from them.
