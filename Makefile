@@ -61,13 +61,13 @@ own-checks:
 # Full sign-off
 # Every level is built to GDS with its hand-off views, then judged by the sign-off command and the
 # project's own scripts. Every step runs even after one fails, and the target fails if any did.
-# The steps overlap where their inputs allow: the top synthesizes while the slice is built, the slice's
-# sign-off runs beside the top's build on SIGNOFF_SIDE_CORES cores, and the own scripts run beside the
-# top's sign-off, one after another: the top's scan shift compiles in about 17 GB, and beside the sign-off
-# (about 13 GB) and the two flat-timing sessions (about 10 GB each) the kernel stopped it for memory
-# (run make_signoff_1). The IR drop over the levels and the hand-off read both sign-off runs, so they come
-# last. Give THREADS and SIGNOFF_CORES so that THREADS + SIGNOFF_SIDE_CORES and SIGNOFF_CORES + 3 fit the
-# cores.
+# The steps overlap where their inputs allow: the top synthesizes while the slice is built, and the slice's
+# sign-off runs beside the top's build on SIGNOFF_SIDE_CORES cores. The own scripts run after the top's
+# sign-off, one after another: beside it, the top's scan shift (about 17 GB to compile) and then the two
+# flat-timing sessions (about 10 GB each) ran the machine out of memory, and the kernel stopped the scan
+# shift in run make_signoff_1 and the top's sign-off in run make_signoff_5. The IR drop over the levels
+# and the hand-off read both sign-off runs, so they come last. Give THREADS and SIGNOFF_CORES so that
+# THREADS + SIGNOFF_SIDE_CORES and SIGNOFF_CORES fit the cores.
 # SIGNOFF_RECORD=1 has both sign-off runs write their figures to runs/signoff.csv (signoff run --record), for
 # the run that the record is to follow; the record check then has nothing to compare in that run.
 SIGNOFF_OUT := build/signoff
@@ -95,7 +95,8 @@ signoff:
 	@status=0; \
 	$(MAKE) -k -j2 slice-views top-synth || status=1; \
 	$(MAKE) -k -j2 signoff-slice top-views SIGNOFF_CORES=$(SIGNOFF_SIDE_CORES) || status=1; \
-	$(MAKE) -k -j2 signoff-top own-scripts OWN_STAGE=6_final || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) own-scripts OWN_STAGE=6_final || status=1; \
 	$(MAKE) ir-levels || status=1; \
 	$(MAKE) handoff || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; else echo "make signoff: PASS"; fi; \
