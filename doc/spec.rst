@@ -818,10 +818,11 @@ Slice outline
 
 The slice area is the standard-cell area after scan swap plus the 3,545 um2
 of macros, divided by the starting utilization. The plan below used 0.52.
-The flow sets 0.606, which keeps the slice at the outline of 100.656 by
+The flow sets 0.603, which keeps the slice at the outline of 100.656 by
 204.120 um that the RTL of the first layouts gave at 0.52, after the hit
 buffer, the operation order and the twelve-entry write-back buffer took the
-cells after scan swap from 6,997 to 8,769 um2. The top's outline then stays
+cells after scan swap from 6,997 to 8,713 um2. The outline's width moves in
+steps of 0.432 um, so only settings from 0.6024 to 0.6050 give it. The top's outline then stays
 within the specification's die area of 230,000 um2. With the first estimate
 above, each flip-flop becomes a scan flip-flop of 0.3645 um2 and the other
 cells average 0.09 um2:

@@ -33,7 +33,7 @@ set sdc_files {func constraints/iac_slice_func.sdc shift constraints/iac_slice_s
 set clock_period 1176
 
 # Floorplan targets
-set target_utilization 0.606
+set target_utilization 0.603
 set aspect_ratio 2.0
 
 # Memory keep-outs in um, on the pin side and at the ends
