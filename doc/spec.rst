@@ -891,6 +891,9 @@ layers M4 and M6.
    * - 4 response lanes
      - valid, data 128, tag 8
      - 548
+   * - Overflow lane
+     - valid for each port 4, data 128, tag 8
+     - 140
    * - 2 L2 request lanes
      - valid, write, address 40, data 128, id 8
      - 356
@@ -899,12 +902,15 @@ layers M4 and M6.
      - 274
    * - Total
      - 
-     - 1,910
+     - 2,050
 
 M4 gives 1 / 0.048 = 20.8 tracks per um of height and M6 gives
-1 / 0.064 = 15.6, together 36.5. With 60% of the tracks given to the lanes
+1 / 0.064 = 15.6, together 36.5. With 64% of the tracks given to the lanes
 and the rest left for the power straps and local wiring, the spine is
-1,910 / (0.6 x 36.5) = 87 um high. The top holds about 9,600 flip-flops,
+2,050 / (0.64 x 36.5) = 88 um high. The share was 60% before the overflow
+lane, which at 60% would have taken the die past its 230,000 um2. The flow
+counts the lanes at the slice's pins (139 bits a response lane, with the
+port bits) and gives 87.21 um in whole rows. The top holds about 9,600 flip-flops,
 most of them in the 32 response slots of 139 bits, and with its other cells
 takes about 4,200 um2 (an estimate). That is 12% of a spine 87 um by about
 400 um, so the spine's height is set by its wires, not by its cells. The
@@ -924,6 +930,9 @@ the two columns, 4 x 90 + 3 x 12 + about 20 = 417 um. Both are estimates
 that follow the slice outline. With the measured slice outline of 100.656 by
 204.12 um (run slice_place_6), the floorplan run iac_top_floorplan_1 set the
 die at 460.944 by 495.450 um, with an 86.67 um spine and 11.664 um channels.
+With the overflow lane, the spine is 87.21 um and the die 460.944 by
+495.990 um (228,624 um2), from a floorplan of the top on the slice's views
+of make_signoff_5 (run cache_spread_2).
 
 .. list-table:: Top-level pins
    :header-rows: 1

@@ -148,6 +148,22 @@ clocks (+13.1 ps on the RTL of make_signoff_5), utilization 0.644 as placed
 0.606 gave an outline one width step (0.432 um) narrower, so the setting is
 0.603, which gives 100.656 by 204.120 um at 0.602.
 
+Spine
+-----
+
+The overflow lane runs along the spine beside the four response lanes. The
+top's floorplan counted 1,892 lane wires and gave an 86.67 um spine at 60% of
+the M4 and M6 tracks. With the overflow lane it counts 2,031, which at 60%
+would give a 93 um spine and a die of about 231,000 um2, over the
+specification's 230,000. The lanes now take 64% of the tracks. A floorplan of
+the top on the slice's views of make_signoff_5:
+
+.. code-block:: text
+
+   Floorplan: lanes 4 x 180 request + 5 x 139 response + 2 x 173 L2 request + 2 x 135 L2 response = 2031 wires
+   Floorplan: spine 87.21 um = 2031 wires / (36.46 M4 and M6 tracks per um x 0.64), in whole rows
+   Floorplan: die 460.944 = 2 x 11.664 edge + 3 x 112.320 + 100.656 um wide, 495.990 = 2 x 204.120 + 87.210 spine + 2 rows um high
+
 Result
 ------
 

@@ -34,7 +34,8 @@ set slice_height [to_um [$master getHeight]]
 puts "Floorplan: slice $slice_master is $slice_width by $slice_height um"
 
 # Count the lane wires at a slice's pins
-# Four request lanes and four response lanes run along the spine, and two lanes each way to the L2 ports.
+# Four request lanes, four response lanes and the overflow lane run along the spine, and two lanes each
+# way to the L2 ports.
 set request_bits 0
 set response_bits 0
 set l2_request_bits 0
@@ -51,8 +52,8 @@ foreach mterm [$master getMTerms] {
     l2_rsp_* { incr l2_response_bits }
   }
 }
-set lane_wires [expr {4 * $request_bits + 4 * $response_bits + 2 * $l2_request_bits + 2 * $l2_response_bits}]
-puts "Floorplan: lanes 4 x $request_bits request + 4 x $response_bits response + 2 x $l2_request_bits L2 request\
+set lane_wires [expr {4 * $request_bits + 5 * $response_bits + 2 * $l2_request_bits + 2 * $l2_response_bits}]
+puts "Floorplan: lanes 4 x $request_bits request + 5 x $response_bits response + 2 x $l2_request_bits L2 request\
   + 2 x $l2_response_bits L2 response = $lane_wires wires"
 
 # Size the spine from the lane wires on M4 and M6

@@ -55,10 +55,11 @@ set sdc_files {func constraints/iac_top_func.sdc shift constraints/iac_top_shift
 set clock_period 1176
 
 # Floorplan
-# Channels between slices are the specification's 12 um at most. Lanes take 60% of the M4 and M6
-# tracks in the spine, which leaves the rest for local wiring, the grid and the clock.
+# Channels between slices are the specification's 12 um at most. Lanes take 64% of the M4 and M6
+# tracks in the spine, which leaves the rest for local wiring, the grid and the clock. At 60%, the
+# overflow lane would take the die past the specification's 230,000 um2.
 set channel_limit 12.0
-set lane_track_share 0.6
+set lane_track_share 0.64
 set slice_halo 1.08
 
 # Routing layers
