@@ -31,7 +31,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
 
 # Drive the inputs from spine registers and the clock from a spine buffer, and load the outputs
 # Timing-model views leave the drivers out, because write_timing_model would add them to every arc.
-set data_inputs [get_ports -filter "direction == input" {rst_n scan_* req_* rsp_credit l2_* flush_req}]
+set data_inputs [get_ports -filter "direction == input" {rst_n scan_* req_* rsp_credit l2_* flush_req block_busy}]
 set outputs [all_outputs]
 if {![info exists timing_model_view]} {
   set_driving_cell -lib_cell SDFHx2_ASAP7_75t_L -pin QN $data_inputs
@@ -46,9 +46,9 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 set budget [expr {0.6 * $clock_period}]
 
-# Reset and flush
-set_input_delay {*}$outside -max $budget [get_ports {rst_n flush_req}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n flush_req}]
+# Reset, flush and block activity
+set_input_delay {*}$outside -max $budget [get_ports {rst_n flush_req block_busy}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n flush_req block_busy}]
 set_output_delay {*}$outside -max $budget [get_ports flush_done]
 set_output_delay {*}$outside -min 0 [get_ports flush_done]
 

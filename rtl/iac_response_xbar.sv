@@ -120,7 +120,7 @@ module iac_response_xbar
   end
 
   // Lanes, an 8:1 select per shader port plus its own answers
-  // The port's ready depends on the shader's ready in this cycle, so it only gates the grant.
+  // The port's ready depends on the shader's ready in this cycle, so it only gates the grant and the pops.
   for (genvar k = 0; k < SHADER_PORTS; k++) begin : g_lane
     logic [REQUESTERS-1:0] request;
     logic [DATA_WIDTH-1:0] data;
@@ -146,13 +146,14 @@ module iac_response_xbar
       .grant(grant[k])
     );
 
-    // Answers carry zero data
+    // Select the choice, which leaves the shader's ready off the data path
+    // Answers carry zero data.
     always_comb begin
       data = '0;
-      tag = answer_head_tag[k] & {TAG_WIDTH{grant[k][SLICES]}};
+      tag = answer_head_tag[k] & {TAG_WIDTH{choice[k][SLICES]}};
       for (int s = 0; s < SLICES; s++) begin
-        data = data | (head_data[s] & {DATA_WIDTH{grant[k][s]}});
-        tag = tag | (head_tag[s] & {TAG_WIDTH{grant[k][s]}});
+        data = data | (head_data[s] & {DATA_WIDTH{choice[k][s]}});
+        tag = tag | (head_tag[s] & {TAG_WIDTH{choice[k][s]}});
       end
     end
 

@@ -81,6 +81,8 @@ module iac_shader_port
   logic consume;
   logic out_free;
   logic out_load;
+  logic spare_turn_q;
+  logic spare_first;
   logic skid_leaves;
   logic spare_leaves;
   logic lane_to_out;
@@ -153,20 +155,21 @@ module iac_shader_port
   // hold the backlog of a port that returns one response in every cycle.
   assign consume = out_valid_q & shd_rsp_ready;
   assign out_free = !out_valid_q | consume;
-  assign skid_leaves = out_free & out_skid_valid_q;
-  assign spare_leaves = out_free & !out_skid_valid_q & out_spare_valid_q;
+  assign spare_first = out_spare_valid_q & (!out_skid_valid_q | spare_turn_q);
+  assign skid_leaves = out_free & out_skid_valid_q & !spare_first;
+  assign spare_leaves = out_free & spare_first;
   assign lane_to_out = out_free & !out_skid_valid_q & !out_spare_valid_q;
-  assign lane_ready = out_free | !out_skid_valid_q;
+  assign lane_ready = !out_skid_valid_q | skid_leaves;
   assign overflow_ready = !out_spare_valid_q;
   assign out_load = out_free & (out_skid_valid_q | out_spare_valid_q | lane_valid);
   assign out_skid_load = lane_valid & !lane_to_out;
   assign out_spare_load = overflow_valid;
 
   always_comb begin
-    if (out_skid_valid_q) begin
-      out_d = out_skid_q;
-    end else if (out_spare_valid_q) begin
+    if (spare_first) begin
       out_d = out_spare_q;
+    end else if (out_skid_valid_q) begin
+      out_d = out_skid_q;
     end else begin
       out_d = {lane_data, lane_tag};
     end
@@ -177,6 +180,7 @@ module iac_shader_port
       out_valid_q <= 1'b0;
       out_skid_valid_q <= 1'b0;
       out_spare_valid_q <= 1'b0;
+      spare_turn_q <= 1'b0;
     end else begin
       if (out_free) begin
         out_valid_q <= out_skid_valid_q | out_spare_valid_q | lane_valid;
@@ -184,6 +188,11 @@ module iac_shader_port
 
       out_skid_valid_q <= out_skid_load | (out_skid_valid_q & !skid_leaves);
       out_spare_valid_q <= out_spare_load | (out_spare_valid_q & !spare_leaves);
+
+      // Alternate between the skid and spare registers while both hold a response
+      if (out_free & out_skid_valid_q & out_spare_valid_q) begin
+        spare_turn_q <= !spare_turn_q;
+      end
     end
   end
 

@@ -41,7 +41,10 @@ module iac_slice
 
   // Flush
   input  logic flush_req,
-  output logic flush_done
+  output logic flush_done,
+
+  // Block activity
+  input  logic block_busy
 );
 
   localparam int DEPTH = WINDOW_DEPTH;
@@ -158,6 +161,7 @@ module iac_slice
   logic order_push;
   logic order_pop;
   logic paced;
+  logic block_busy_q;
   logic [1:0] quiet_cycles;
 
   // Lookup stage, one cycle after the tag and bank read
@@ -517,17 +521,20 @@ module iac_slice
 
   // Pace window hits to the lookup's latency while misses flow
   // From a window miss on, a window hit also reaches execute two cycles after it leaves select. The mode
-  // ends with the cycle that follows two idle cycles in a row. Every operation then keeps one latency, so a
-  // cycle without a request leaves a slice in step with the others.
+  // ends after two idle cycles in a row, and only while the block dispatched nothing in the previous cycle.
+  // Every operation then keeps one latency, so a slice that falls idle while the others run stays in step
+  // with them.
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
+      block_busy_q <= 1'b0;
       paced <= 1'b0;
       quiet_cycles <= '0;
     end else begin
+      block_busy_q <= block_busy;
       quiet_cycles <= (!select_valid && order_empty) ? ((quiet_cycles == 2'd3) ? 2'd3 : quiet_cycles + 2'd1) : 2'd0;
       if (go_launch) begin
         paced <= 1'b1;
-      end else if (quiet_cycles == 2'd2) begin
+      end else if (quiet_cycles[1] && !block_busy_q) begin
         paced <= 1'b0;
       end
     end

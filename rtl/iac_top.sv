@@ -190,6 +190,7 @@ module iac_top
   logic [DATA_WIDTH-1:0] slice_l2_rsp_data [SLICES];
   logic [SLICE_L2_ID_WIDTH-1:0] slice_l2_rsp_id [SLICES];
   logic [SLICES-1:0] slice_flush_req;
+  logic block_busy_q;
   logic [SLICES-1:0] slice_flush_done;
   logic [SLICES-1:0] flush_done_seen;
 
@@ -501,6 +502,17 @@ module iac_top
     assign slice_scan_in[s] = scan_in[SLICE_SCAN_CHAINS*s +: SLICE_SCAN_CHAINS];
   end
 
+  // Tell the slices that the block dispatched in the previous cycle
+  // A slice keeps its window hits paced while the block is busy, so that it never answers ahead of the
+  // other slices of a group after it has been idle.
+  always_ff @(posedge clk_core) begin
+    if (!core_reset_n_q) begin
+      block_busy_q <= 1'b0;
+    end else begin
+      block_busy_q <= |slice_req_valid;
+    end
+  end
+
   // Slices
   iac_slice u_slice_0 (
     .clk_core(clk_core),
@@ -530,6 +542,7 @@ module iac_top
     .l2_rsp_data(slice_l2_rsp_data[0]),
     .l2_rsp_id(slice_l2_rsp_id[0]),
     .flush_req(slice_flush_req[0]),
+    .block_busy(block_busy_q),
     .flush_done(slice_flush_done[0])
   );
 
@@ -561,6 +574,7 @@ module iac_top
     .l2_rsp_data(slice_l2_rsp_data[1]),
     .l2_rsp_id(slice_l2_rsp_id[1]),
     .flush_req(slice_flush_req[1]),
+    .block_busy(block_busy_q),
     .flush_done(slice_flush_done[1])
   );
 
@@ -592,6 +606,7 @@ module iac_top
     .l2_rsp_data(slice_l2_rsp_data[2]),
     .l2_rsp_id(slice_l2_rsp_id[2]),
     .flush_req(slice_flush_req[2]),
+    .block_busy(block_busy_q),
     .flush_done(slice_flush_done[2])
   );
 
@@ -623,6 +638,7 @@ module iac_top
     .l2_rsp_data(slice_l2_rsp_data[3]),
     .l2_rsp_id(slice_l2_rsp_id[3]),
     .flush_req(slice_flush_req[3]),
+    .block_busy(block_busy_q),
     .flush_done(slice_flush_done[3])
   );
 
@@ -654,6 +670,7 @@ module iac_top
     .l2_rsp_data(slice_l2_rsp_data[4]),
     .l2_rsp_id(slice_l2_rsp_id[4]),
     .flush_req(slice_flush_req[4]),
+    .block_busy(block_busy_q),
     .flush_done(slice_flush_done[4])
   );
 
@@ -685,6 +702,7 @@ module iac_top
     .l2_rsp_data(slice_l2_rsp_data[5]),
     .l2_rsp_id(slice_l2_rsp_id[5]),
     .flush_req(slice_flush_req[5]),
+    .block_busy(block_busy_q),
     .flush_done(slice_flush_done[5])
   );
 
@@ -716,6 +734,7 @@ module iac_top
     .l2_rsp_data(slice_l2_rsp_data[6]),
     .l2_rsp_id(slice_l2_rsp_id[6]),
     .flush_req(slice_flush_req[6]),
+    .block_busy(block_busy_q),
     .flush_done(slice_flush_done[6])
   );
 
@@ -747,6 +766,7 @@ module iac_top
     .l2_rsp_data(slice_l2_rsp_data[7]),
     .l2_rsp_id(slice_l2_rsp_id[7]),
     .flush_req(slice_flush_req[7]),
+    .block_busy(block_busy_q),
     .flush_done(slice_flush_done[7])
   );
 

@@ -41,12 +41,12 @@ set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 # Placement adds repair buffers and removes the synthesis buffers, so allow it ten points above the
 # floorplan, as taps, repair and the tree take on this kit.
 puts "check_floorplan: outline"
-check [expr {$target_utilization == 0.603 && $aspect_ratio == 2.0}] \
-  "flow targets utilization $target_utilization and aspect ratio $aspect_ratio (plan 0.603 and 2.0)"
+check [expr {$slice_outline eq {100.656 204.120} && $aspect_ratio == 2.0}] \
+  "flow sets the outline $slice_outline um and aspect ratio $aspect_ratio (plan 100.656 x 204.120 and 2.0)"
 set property [odb::dbDoubleProperty_find $block floorplan_utilization]
 if {$property eq "NULL"} {
   check 0 "floorplan utilization recorded in the database"
-  set floorplan_utilization 0.603
+  set floorplan_utilization 0.60
 } else {
   set floorplan_utilization [$property getValue]
   check [expr {$floorplan_utilization >= 0.59 && $floorplan_utilization <= 0.61}] \

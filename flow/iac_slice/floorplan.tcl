@@ -38,15 +38,16 @@ foreach inst [concat $banks $tags $queues] {
   set macro_area [expr {$macro_area + [$master getWidth] * 1e-3 * [$master getHeight] * 1e-3}]
 }
 set cell_area [scan_cell_area]
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
 set grid_y 2.16
 set grid_x 0.432
 set margin 0.54
 set side 0.216
-set core_height [expr {ceil(sqrt($core_area * $aspect_ratio) / $grid_y) * $grid_y}]
-set width [expr {ceil($core_area / $core_height / $grid_x) * $grid_x}]
-set height [expr {$core_height + 2 * $margin}]
-set die_width [expr {$width + 2 * $side}]
+lassign $slice_outline die_width height
+set core_height [expr {$height - 2 * $margin}]
+set width [expr {$die_width - 2 * $side}]
+if {abs($core_height / $grid_y - round($core_height / $grid_y)) > 1e-6 || abs($width / $grid_x - round($width / $grid_x)) > 1e-6} {
+  flow_fail "slice outline $die_width x $height um is off the 0.432 by 2.16 um grid of the core"
+}
 puts [format "Outline: %.3f x %.3f um, cells %.0f um2 after scan swap, memories %.0f um2, utilization %.3f" \
   $die_width $height $cell_area $macro_area [expr {($cell_area + $macro_area) / ($width * $core_height)}]]
 
@@ -115,7 +116,7 @@ pdngen
 set middle [expr {$die_width / 2}]
 set west_pins [concat \
   [flow_ports {scan_en scan_in* scan_out*}] \
-  [flow_ports {rst_n flush_req flush_done}] \
+  [flow_ports {rst_n flush_req flush_done block_busy}] \
   [flow_ports {req_*}] \
   [flow_ports {rsp_*}]]
 set east_pins [concat \

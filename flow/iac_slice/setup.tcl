@@ -33,7 +33,9 @@ set sdc_files {func constraints/iac_slice_func.sdc shift constraints/iac_slice_s
 set clock_period 1176
 
 # Floorplan targets
-set target_utilization 0.603
+# The outline is the one that the RTL of the first layouts gave at 0.52 utilization. Cells that were added
+# for throughput since then raise the utilization inside it, which the floorplan check holds to a range.
+set slice_outline {100.656 204.120}
 set aspect_ratio 2.0
 
 # Memory keep-outs in um, on the pin side and at the ends
