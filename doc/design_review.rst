@@ -6,7 +6,9 @@ The coalescer's architecture was reviewed before any design work, by working
 concrete cases through it step by step against the requirements: area and
 pin counts against the floorplan, budgets across the boundary and the
 corners, the clock and power plans, and the design's own hazards. A second
-review of the corrected architecture followed. Every fault that could be
+review of the corrected architecture followed, and a third review took the
+response path's overflow lane, the slice's twelve-entry write-back buffer and
+the fixed slice outline (cases S8 to S12). Every fault that could be
 shown with a failing case is listed below with its fix, which the
 *Image-atomic coalescer specification* and the *Image-atomic coalescer
 interface* now contain.
@@ -213,6 +215,51 @@ purpose. When the bench's run list changes, correct that column here.
        held in the window only.
      - ``model/iac_messages.m`` (rule switch ``REFILL_CHECKS_SET``),
        ``+test=eviction``
+   * - S8
+     - The overflow lane and spare registers of the response path: a
+       response in a spare register waited as long as the lane refilled the
+       skid register in every cycle, 1,401 of 1,500 cycles in a worked case.
+     - high
+     - The output register takes the skid and spare registers in turn while
+       both hold a response.
+     - ``+test=backpressure`` (both registers full at a refill 270 to 310
+       times a port), ``+test=workload``
+   * - S9
+     - The lane's data select used the grant, which ``shd_rsp_ready`` gates,
+       so the input's 470 ps budget, set at the registers' mean clock
+       arrival, ran through the 136-bit select (-11.9 ps at the top's
+       placement).
+     - medium
+     - The data select uses the round-robin choice, and the ready gates only
+       the grant, the pops and the loads.
+     - make_signoff_6 (the top's timing checks)
+   * - S10
+     - Two slices in every group and the other two places rotating over three
+       pairs: a woken slice answered its first window hits two cycles early,
+       and the busy slices lost cycles that their four response credits
+       cannot make up (3,396 to 3,416 requests per 1,000 cycles).
+     - high
+     - Slices keep paced mode while the block dispatched in the previous
+       cycle (``block_busy``). About one stream in twelve still falls, and
+       two overflow lanes, which cut that to 1 in 120, take the top over its
+       synthesis ceiling, so the miss stays listed.
+     - ``+test=spread_pairs`` (outside the sign-off's bench list while it
+       falls), run cache_spread_2
+   * - S11
+     - The spine's wire budget left out the overflow lane, which at 60% of
+       the M4 and M6 tracks would take the die past 230,000 um2.
+     - medium
+     - The floorplan counts the lane, and the lanes take 64% of the tracks.
+     - top floorplan of make_signoff_6
+   * - S12
+     - A slice's working set held in one bank, on dirty texels, needs about
+       1.25 accesses per cycle of one single-port bank at one operation per
+       cycle.
+     - low
+     - None in the RTL. Texels are split over the banks by an address bit,
+       and the rate assumes working sets spread over both, as random
+       addresses are. Listed as a weakness.
+     - none
 
 One point raised in the first review was not a fault. The count of nine
 cycles of load hit latency seemed to leave out the slice's own response

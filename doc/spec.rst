@@ -88,7 +88,7 @@ the eight slices, the logic that they share and the pass-through pipeline.
        entry
    * - Write-back buffer
      - ``iac_writeback_buffer``
-     - Eight dirty victims on their way to a bank or to the L2
+     - Twelve dirty victims on their way to a bank or to the L2
    * - L2 interface
      - ``iac_slice_l2``
      - Fill and write-back requests, response capture
@@ -321,24 +321,21 @@ Response path
 Each slice's responses enter its four response slots in the spine, which
 leave in order. Each shader port has a lane with an 8:1 select over the
 slots' heads that are for the port, plus its own answer queue, and a
-round-robin grant. At four requests per cycle every port returns a response
+round-robin choice. At four requests per cycle every port returns a response
 in every cycle, so a port has no spare cycle in which to catch up when two
 slices' heads for it arrive together. The top therefore has one overflow
-lane, shared by the four ports. In each cycle it takes one head that lost its
-port's grant, chosen round-robin over the slices, and moves it into that
-port's spare register. The slot pops, so the slice's credit returns as if its
-port had taken it, and the slots behind it are not held.
+lane, shared by the four ports. In each cycle it takes one head that its
+port's lane did not choose, picked round-robin over the slices, and moves it
+into that port's spare register. The slot pops, so the slice's credit returns
+as if its port had taken it, and the slots behind it are not held.
 
 Each shader port has three response registers. The output register drives
 the port, the skid register takes the lane's response when the output
 register is busy, and the spare register takes the overflow lane's. The
-output register refills from the skid register first, then from the spare,
-then straight from the lane, since the order of responses on a port is free.
-Both readies count the response that the shader takes in the same cycle, so
-the three registers hold a backlog of two responses while the port still
-returns one per cycle. A response in the spare register leaves as soon as the
-skid register is empty, which happens whenever the port's backlog falls to
-one.
+output register refills from the skid or the spare register, taking them in
+turn while both hold a response, and straight from the lane when both are
+empty. The order of responses on a port is free, and the turns keep either
+register from waiting more than one refill behind the other.
 
 .. list-table:: Response readies of a shader port
    :header-rows: 1
@@ -347,25 +344,35 @@ one.
    * - Ready
      - Condition
    * - Lane
-     - The output register is free in this cycle, or the skid register is
-       empty
+     - The skid register is empty, or it moves to the output register in
+       this cycle
    * - Overflow lane
-     - The lane is ready, and the spare register is empty or leaves in this
-       cycle
+     - The spare register is empty (a registered condition)
 
-The readies depend on ``shd_rsp_ready`` in the same cycle, so the path from
-that input runs through the lane grants and the overflow grant to the slots'
-read pointers and to the three registers. It starts 470 ps into the cycle at
-the input budget and ends at registers whose clock arrives after the insertion
-delay.
+The lane's ready counts the response that the shader takes in the same
+cycle, so the registers hold a backlog of two responses while the port still
+returns one per cycle. The input budget of ``shd_rsp_ready`` is set at the
+registers' mean clock arrival, so its path must end within the 706 ps that
+remain. The ready therefore gates only each lane's grant, which pops the
+slot, loads the registers and moves the round-robin pointer. The lane's data
+select and the overflow lane use the choice, which does not depend on it.
+
+A slice that answers out of step with the others of its group makes those
+meetings. A slice that has lost a cycle stays one cycle late, and the
+overflow lane absorbs one such meeting per cycle. A slice that wakes from
+idle would answer its first window hits two cycles early if its paced mode
+had ended, so the top sends every slice ``block_busy``, a register that is
+high in the cycle after any dispatch, and a slice ends paced mode only while
+it is low (rule 8 of the pipeline rules). With the block idle, a lone window
+hit is answered in 9 cycles.
 
 Other top units
 ---------------
 
 The response crossbar gives each shader port an 8:1 select over the slices'
 response slots with a round-robin grant, and answers duplicates and unused
-opcodes on their own ports. `Response path`_ describes the overflow lane. The L2 arbiter takes the four slices of a port in
-round-robin order, adds the slice bits to the address and to the id, and
+opcodes on their own ports. `Response path`_ describes the overflow lane.
+The L2 arbiter takes the four slices of a port in round-robin order, adds the slice bits to the address and to the id, and
 routes each response to the slice named by its id bits [7:6] and the port.
 The ring node removes its own requests from the ring, forwards every other
 flit in one cycle, and runs the register accesses through the handshake
@@ -445,10 +452,12 @@ These rules keep one texel in one entry and every operation in ticket order.
    that is still in lookup or decision waits in the hit buffer, so that
    select takes an operation in every cycle. From a window miss on, every
    window hit waits until two cycles after it left select, as a miss does.
-   This paced mode ends with the third cycle after the slice falls idle, once
-   select and the stages between select and execute have been empty for two
-   cycles in a row. Every operation then executes three cycles after select,
-   and the responses of one dispatch leave the slices together. The head of
+   This paced mode ends once select and the stages between select and
+   execute have been empty for two cycles in a row and the block dispatched
+   nothing in the previous cycle (``block_busy`` low at the slice's pin
+   register). Every operation then executes three cycles after select, and
+   the responses of one dispatch leave the slices together, also when a
+   slice has been idle while the others ran. The head of
    the buffer joins the wait queue when its entry's L2 read is pending, and
    waits while its entry has queued operations. A hit on an entry with queued
    operations never enters the buffer. It joins the wait queue straight from
@@ -764,7 +773,11 @@ which placement removes before it buffers the placed nets again.
 
 The window's 24 entries hold about 179 flip-flops each, close to the 186
 bits that the estimate gave an entry. Every other unit holds more than the
-estimate counted. The eight-entry write-back buffer alone holds 1,393.
+estimate counted. The eight-entry write-back buffer of that RTL alone holds
+1,393. The tables count make_signoff_5's databases, on the RTL of commit
+a72cd86. The present RTL adds four write-back entries of 171 bits to each
+slice and a spare response register of 136 bits to each shader port, and its
+counts come with make_signoff_6.
 
 .. list-table:: Top cells as placed
    :header-rows: 1
@@ -1236,5 +1249,5 @@ a72cd86 for the throughput on cached texels (the hit buffer, the select
 order and the eight-entry write-back buffer), and both levels were laid out
 again from it, because the top's M9 straps changed in the same run. The
 response path's overflow lane and spare registers and the twelve-entry
-write-back buffer with its bank rule (commits b7c47bc to 5357cc0) complete
+write-back buffer with its bank rule (commits b7c47bc to a5f097d) complete
 that throughput, and both levels are laid out again from them.

@@ -164,12 +164,83 @@ the top on the slice's views of make_signoff_5:
    Floorplan: spine 87.21 um = 2031 wires / (36.46 M4 and M6 tracks per um x 0.64), in whole rows
    Floorplan: die 460.944 = 2 x 11.664 edge + 3 x 112.320 + 100.656 um wide, 495.990 = 2 x 204.120 + 87.210 spine + 2 rows um high
 
+Review of the change
+--------------------
+
+The change was reviewed against the requirements and the specification by
+working cases through it. The findings that could be shown, and what
+followed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Finding
+     - Outcome
+   * - A response in a spare register waited for as long as the lane
+       refilled the skid register in every cycle (a worked case held one for
+       1,401 of 1,500 cycles).
+     - The output register takes the skid and spare registers in turn while
+       both are full (commit a5f097d).
+   * - The lane's data select used the grant, which ``shd_rsp_ready``
+       gates, and the input budget is set at the registers' mean clock
+       arrival, so the top placement's -11.9 ps on that path stays after the
+       clock tree.
+     - The data select uses the round-robin choice, and the ready gates only
+       the grant (commit a5f097d).
+   * - With two slices in every group and the other two places rotating over
+       three pairs, the woken slices answered their first window hits two
+       cycles early and the busy slices lost cycles.
+     - See below.
+   * - The spine's wire budget left out the overflow lane.
+     - The floorplan counts it (commit 0308aaf).
+   * - A working set held in one bank cannot reach one operation per cycle
+       on dirty texels (about 1.25 accesses per cycle on one single-port
+       bank).
+     - Not mended. The interface's rate assumes working sets spread over
+       both banks, as random addresses are; this is listed as a weakness.
+   * - The slice's placement missed setup by 7.0 ps at a bank data pin.
+     - Left to the clock tree and the ECO; the clock tree stage of the slice
+       on commit e2d5287 met setup at +7.3 ps.
+   * - The outline held only for utilization settings from 0.6024 to 0.6050.
+     - The flow sets the outline itself (commit a5f097d), and the floorplan
+       check holds the utilization inside it to 0.59 to 0.61; the slice of
+       commit a5f097d gives 0.600.
+
+The rotating-pair stimulus was put into a copy of the testbench, with the
+pairs busy for L groups and idle for 2L, on LOADs over clean texels and
+atomics over dirty texels:
+
+.. list-table:: Rotating pairs, falls and lowest figure per L (copies of the RTL)
+   :header-rows: 1
+   :widths: 46 54
+
+   * - RTL
+     - Result
+   * - One overflow lane, paced mode ending after two idle cycles
+     - every stream falls, 3,396 to 3,416 at L = 4
+   * - One overflow lane for each port, the same pacing
+     - every stream falls, 3,426 to 3,512 at L = 4
+   * - Paced mode held while the block is busy, one overflow lane
+     - about one stream in twelve falls at each L from 2 to 33 (3,380 to
+       3,532)
+   * - Paced mode held while the block is busy, two overflow lanes, one for
+       each pair of ports
+     - 1 of 120 streams falls (3,484)
+
+The probes showed the busy slices 0 and 1 waiting for response credits in
+about 90 of 1,000 cycles, after they fell behind at the stream's start. Two
+overflow lanes took the top's synthesis to 51,055 cells, over the sign-off's
+51,000-cell ceiling for the top, so the RTL keeps one lane with the held
+paced mode (commit a5f097d, top synthesis 49,537 cells, slice 50,907). The
+remaining falls stay listed.
+
 Result
 ------
 
-On the RTL of commit 5357cc0 the workload passes at ``+seed`` 0 to 23 with
+On the RTL of commit a5f097d the workload passes at ``+seed`` 0 to 23 with
 every spread run at 4,000 and a load hit latency of 9 cycles, and every other
-bench run passes at its seeds.
+bench run passes at its seeds (the same held for commit 5357cc0).
 
 Not checked here: the gate-level runs and the layout of the new RTL, which
 make_signoff_6 builds; the response path's order and credit cases beyond
