@@ -5,7 +5,7 @@ export TMPDIR := /tmp
 SIGNOFF_CORES ?= 8
 SIGNOFF := signoff run -j $(SIGNOFF_CORES)
 
-.PHONY: ci bench mutants coverage model model-test four-state signoff
+.PHONY: ci bench mutants coverage model model-test four-state spread-pairs signoff
 
 # A plain make builds both levels to GDS, signs them off and writes the hand-off views
 .DEFAULT_GOAL := signoff
@@ -37,6 +37,12 @@ mutants:
 
 coverage:
 	$(SIGNOFF) signoff/iac_top.toml --only coverage --out build/signoff/ci_coverage
+
+# Rotating-pair spread runs, outside CI while they fall (spread_pairs in signoff/pending)
+spread-pairs:
+	scripts/spread_pairs.sh build/spread_pairs "$(SPREAD_PAIRS_SEEDS)"
+
+SPREAD_PAIRS_SEEDS ?= 1 2 3 4
 
 # Four-state reset check in Icarus
 four-state:

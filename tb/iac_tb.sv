@@ -1735,14 +1735,19 @@ module iac_tb;
     // With random_groups, each group of four tickets takes the four ports in a random order and every request
     // picks a texel of its slice at random. With eight slices, each group takes four of them at random, so that a
     // slice can stay idle for some cycles and take requests in consecutive cycles. With four slices or fewer,
-    // each run of slice_count tickets takes every slice once in a random order.
+    // each run of slice_count tickets takes every slice once in a random order. With pair_groups above zero,
+    // each group takes slices 0 and 1 and one of the pairs {2, 3}, {4, 5} and {6, 7} in a random order, and
+    // the pair moves on every pair_groups groups.
     task push_spread(input int count, input int slice_count, input int texels_per_slice, input bit cache_set,
-                     input bit random_groups = 0, input logic [27:0] tag = TAG_BASE);
+                     input bit random_groups = 0, input logic [27:0] tag = TAG_BASE, input int pair_groups = 0);
       int port;
       int slice;
       int index [8];
       int port_deck [$];
       int slice_deck [$];
+      int group;
+      int pair;
+      group = 0;
       for (int s = 0; s < 8; s++) begin
         index[s] = $urandom_range(0, texels_per_slice - 1);
       end
@@ -1752,10 +1757,17 @@ module iac_tb;
             deal(port_deck, 4);
 
             // Pick four slices for the group
-            if (slice_count > 4) begin
+            if (pair_groups > 0) begin
+              pair = (group / pair_groups) % 3;
+              deal(slice_deck, 4);
+              foreach (slice_deck[k]) begin
+                slice_deck[k] = slice_deck[k] < 2 ? slice_deck[k] : slice_deck[k] + 2 * pair;
+              end
+            end else if (slice_count > 4) begin
               deal(slice_deck, slice_count);
               slice_deck = slice_deck[0:3];
             end
+            group++;
           end
           if (slice_deck.size() == 0) begin
             deal(slice_deck, slice_count);
@@ -1860,7 +1872,8 @@ module iac_tb;
     // the window holds 24 texels of each slice and the texel cache the rest, so most operations miss the window
     // and hit the cache, and the others hit the window shortly after a miss.
     task measure_random_cache_spread(input string label, input int slice_count, input int texels_per_slice, input logic [27:0] tag,
-                                     input logic [3:0] warm_opcode, input bit atomics, input int seed, output int per_kcycle);
+                                     input logic [3:0] warm_opcode, input bit atomics, input int seed, output int per_kcycle,
+                                     input int pair_groups = 0);
       logic [39:0] address;
       int goal;
 
@@ -1886,7 +1899,7 @@ module iac_tb;
       goal = SPREAD_GOAL * (slice_count < 4 ? slice_count : 4) / 4;
       atomics_only = atomics;
       loads_only = !atomics;
-      push_spread(goal * 1600 / 1000, slice_count, texels_per_slice, 1, 1, tag);
+      push_spread(goal * 1600 / 1000, slice_count, texels_per_slice, 1, 1, tag, pair_groups);
       measure_rate(300, 1000, label, per_kcycle, 1);
       if (per_kcycle < goal) begin
         record_error($sformatf("%s: %0d requests per 1000 cycles, below the specification's %0d", label, per_kcycle, goal));
@@ -1903,7 +1916,8 @@ module iac_tb;
     // warms texels under a tag of its own, so that a run on clean texels never starts on texels that the
     // seed before it made dirty.
     task measure_random_cache_spread_seeds(input string label, input int case_number, input int slice_count, input int texels_per_slice,
-                                           input logic [27:0] tag, input logic [3:0] warm_opcode, input bit atomics, output int lowest);
+                                           input logic [27:0] tag, input logic [3:0] warm_opcode, input bit atomics, output int lowest,
+                                           input int pair_groups = 0);
       int run_seed;
       int seed;
       int per_kcycle;
@@ -1913,7 +1927,7 @@ module iac_tb;
       for (int repetition = 0; repetition < SPREAD_SEEDS; repetition++) begin
         seed = 100 * run_seed + 10 * case_number + repetition;
         measure_random_cache_spread($sformatf("%s, stimulus seed %0d", label, seed), slice_count, texels_per_slice,
-                                    tag ^ 28'(repetition << 12), warm_opcode, atomics, seed, per_kcycle);
+                                    tag ^ 28'(repetition << 12), warm_opcode, atomics, seed, per_kcycle, pair_groups);
         if (repetition == 0 || per_kcycle < lowest) begin
           lowest = per_kcycle;
         end
@@ -2056,6 +2070,52 @@ module iac_tb;
         record_error($sformatf("load hit latency %0d cycles, above the specification's %0d", latency, HIT_LATENCY_GOAL));
       end else begin
         record_check($sformatf("load hit latency %0d cycles within %0d", latency, HIT_LATENCY_GOAL));
+      end
+    endtask
+
+    // Spread traffic on two fixed slices and a rotating pair
+    // At four requests per cycle, slices 0 and 1 take a request in every cycle, and each other pair is busy
+    // for a run of groups and then idle for twice as long. Each run length goes once with LOADs on clean
+    // texels and once with atomics on dirty texels, at two stimulus seeds each.
+    task test_spread_pairs();
+      int lengths [5] = '{2, 4, 9, 17, 33};
+      int per_kcycle;
+      int lowest;
+      int case_number;
+      string operations;
+      string texels;
+      string label;
+      watchdog_edges = 100000;
+      set_l2(20, 60, 1, 2);
+      lowest = 0;
+
+      // Measure every run length and case
+      foreach (lengths[l]) begin
+        for (int dirty = 0; dirty < 2; dirty++) begin
+          case_number = 2 * l + dirty;
+          operations = "LOADs";
+          texels = "clean";
+          if (dirty) begin
+            operations = "atomics";
+            texels = "dirty";
+          end
+          label = $sformatf("spread pairs, pair moves every %0d groups, %s, 64 %s cached texels a slice", lengths[l], operations, texels);
+          record_step($sformatf("spread pairs case %0d: slices 0 and 1 in every group, the pair of slices moves every %0d groups, %s on %s texels",
+                                case_number, lengths[l], operations, texels));
+          measure_random_cache_spread_seeds(label, case_number, 8, 64, TAG_BASE ^ 28'(32'h0D0_0000 + (case_number << 16)),
+                                            dirty ? OP_ADD : OP_LOAD, dirty, per_kcycle, lengths[l]);
+          if (case_number == 0 || per_kcycle < lowest) begin
+            lowest = per_kcycle;
+          end
+        end
+      end
+
+      // Report the figure
+      $display("FIGURE spread_pairs_requests_per_kcycle %0d", lowest);
+      if (lowest < SPREAD_GOAL) begin
+        record_error($sformatf("spread pairs reach %0d requests per 1000 cycles, below the specification's %0d", lowest, SPREAD_GOAL));
+      end else begin
+        record_check($sformatf("spread pairs %0d per 1000 cycles meets %0d", lowest, SPREAD_GOAL));
       end
     endtask
 
@@ -3724,6 +3784,7 @@ module iac_tb;
     sequencer.release_initial_reset();
     case (test_name)
       "workload": sequencer.test_workload();
+      "spread_pairs": sequencer.test_spread_pairs();
       "random": sequencer.test_random();
       "backpressure": sequencer.test_backpressure();
       "core_reset": sequencer.test_core_reset();
