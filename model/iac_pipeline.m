@@ -262,6 +262,12 @@ begin
   return WINDOW_DEPTH;
 end;
 
+-- Tell whether the block's activity decides the end of paced mode in this cycle
+function pace_may_end(var now: Pipeline): boolean;
+begin
+  return now.paced & !now.select.valid & now.order_count = 0 & now.quiet = 2;
+end;
+
 -- Tell whether an entry may be taken as a victim
 function evictable(var now: Pipeline; e: Entry): boolean;
 var
@@ -516,10 +522,11 @@ end;
 
 -- One clock cycle
 -- The parameters are what the slice's surroundings do in this cycle: an operation offered to the input
--- register, an L2 fill returned, the write-back buffer drained, the response port full, and whether the
--- lookup in the decision stage hits the texel cache.
+-- register, an L2 fill returned, the write-back buffer drained, the response port full, whether the lookup
+-- in the decision stage hits the texel cache, and whether the block dispatched to any slice in the previous
+-- cycle.
 procedure cycle(offer: InputStage; completing: EntryOrNone; drained: boolean; response_full: boolean;
-                cached: boolean);
+                cached: boolean; block_busy: boolean);
 var
   now: Pipeline;
   execute_free: boolean;
@@ -847,7 +854,8 @@ begin
 
   -- Enter or leave paced mode
   -- A launch starts it. It ends once the slice has had nothing in select or between select and execute for
-  -- three cycles.
+  -- three cycles, and only while the block is not busy, so an idle slice stays paced while other slices
+  -- take requests.
   idle := !now.select.valid & now.order_count = 0;
   if launched then
     pipeline.paced := true;
@@ -855,12 +863,14 @@ begin
   elsif now.paced then
     if !idle then
       pipeline.quiet := 0;
-    elsif now.quiet = 2 then
+    elsif now.quiet < 2 then
+      pipeline.quiet := now.quiet + 1;
+    elsif block_busy then
+      cover "paced mode stays while the block is busy" true;
+    else
       cover "paced mode ends after three idle cycles" true;
       pipeline.paced := false;
       undefine pipeline.quiet;
-    else
-      pipeline.quiet := now.quiet + 1;
     endif;
   endif;
 
@@ -922,6 +932,29 @@ begin
   normalize();
 end;
 
+-- Offer a new operation to the input register
+function arrival(texel: Texel; opcode: Opcode): InputStage;
+var
+  offer: InputStage;
+begin
+  offer.valid := true;
+  offer.operation.texel := texel;
+  offer.operation.opcode := opcode;
+  offer.operation.expected := reference[texel];
+  offer.operation.older := in_flight(pipeline, texel);
+  undefine offer.operation.ahead;
+  return offer;
+end;
+
+function no_arrival(): InputStage;
+var
+  offer: InputStage;
+begin
+  undefine offer;
+  offer.valid := false;
+  return offer;
+end;
+
 -- Cycles with and without a new operation
 ruleset texel: Texel; opcode: Opcode; completing: EntryOrNone; drained: boolean; response_full: boolean;
         cached: boolean do
@@ -932,16 +965,8 @@ ruleset texel: Texel; opcode: Opcode; completing: EntryOrNone; drained: boolean;
     & (completing = WINDOW_DEPTH | pipeline.window[completing].state = PENDING)
     & total_in_flight(pipeline) < OPERATIONS_IN_FLIGHT
   ==>
-  var
-    offer: InputStage;
   begin
-    offer.valid := true;
-    offer.operation.texel := texel;
-    offer.operation.opcode := opcode;
-    offer.operation.expected := reference[texel];
-    offer.operation.older := in_flight(pipeline, texel);
-    undefine offer.operation.ahead;
-    cycle(offer, completing, drained, response_full, cached);
+    cycle(arrival(texel, opcode), completing, drained, response_full, cached, false);
   end;
 end;
 
@@ -952,12 +977,36 @@ ruleset completing: EntryOrNone; drained: boolean; response_full: boolean; cache
     & (!drained | pipeline.write_back.valid)
     & (completing = WINDOW_DEPTH | pipeline.window[completing].state = PENDING)
   ==>
-  var
-    offer: InputStage;
   begin
-    undefine offer;
-    offer.valid := false;
-    cycle(offer, completing, drained, response_full, cached);
+    cycle(no_arrival(), completing, drained, response_full, cached, false);
+  end;
+end;
+
+-- Cycles while the block is busy
+-- They are offered only in the cycles in which the block's activity decides the end of paced mode, to avoid
+-- firing the same cycle twice. Nothing is in decision then, so the lookup has no outcome to choose.
+ruleset texel: Texel; opcode: Opcode; completing: EntryOrNone; drained: boolean; response_full: boolean do
+  rule "cycle with an arrival while the block is busy"
+    pace_may_end(pipeline)
+    & (!response_full | pipeline.execute.valid)
+    & (!drained | pipeline.write_back.valid)
+    & (completing = WINDOW_DEPTH | pipeline.window[completing].state = PENDING)
+    & total_in_flight(pipeline) < OPERATIONS_IN_FLIGHT
+  ==>
+  begin
+    cycle(arrival(texel, opcode), completing, drained, response_full, false, true);
+  end;
+end;
+
+ruleset completing: EntryOrNone; drained: boolean; response_full: boolean do
+  rule "cycle without an arrival while the block is busy"
+    pace_may_end(pipeline)
+    & (!response_full | pipeline.execute.valid)
+    & (!drained | pipeline.write_back.valid)
+    & (completing = WINDOW_DEPTH | pipeline.window[completing].state = PENDING)
+  ==>
+  begin
+    cycle(no_arrival(), completing, drained, response_full, false, true);
   end;
 end;
 
