@@ -829,14 +829,14 @@ Floorplan
 Slice outline
 -------------
 
-The slice area is the standard-cell area after scan swap plus the 3,545 um2
-of macros, divided by the starting utilization. The plan below used 0.52.
-The flow sets 0.603, which keeps the slice at the outline of 100.656 by
-204.120 um that the RTL of the first layouts gave at 0.52, after the hit
-buffer, the operation order and the twelve-entry write-back buffer took the
-cells after scan swap from 6,997 to 8,713 um2. The outline's width moves in
-steps of 0.432 um, so only settings from 0.6024 to 0.6050 give it. The top's outline then stays
-within the specification's die area of 230,000 um2. With the first estimate
+The slice area was planned as the standard-cell area after scan swap plus
+the 3,545 um2 of macros, divided by the starting utilization of 0.52. The RTL
+of the first layouts gave the outline of 100.656 by 204.120 um, and the flow
+now sets that outline directly. The hit buffer, the operation order, the
+twelve-entry write-back buffer and the paced-mode rule took the cells after
+scan swap from 6,997 to 8,598 um2, so the utilization inside the outline is
+0.600, which the floorplan check holds to 0.59 to 0.61. The top's outline
+then stays within the specification's die area of 230,000 um2. With the first estimate
 above, each flip-flop becomes a scan flip-flop of 0.3645 um2 and the other
 cells average 0.09 um2:
 
