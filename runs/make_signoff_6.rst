@@ -1,0 +1,137 @@
+make_signoff_6: make signoff on the response path's overflow lane and the twelve-entry write-back buffer
+==========================================================================================================
+
+The run builds both levels of the RTL of commit a5f097d (overflow lane and
+spare response registers at the top, twelve-entry write-back buffer and
+``block_busy`` paced mode in the slice, fixed slice outline) and the top's
+spine with the overflow lane (commit 0308aaf), from a clone of commit
+a5f097d. The RTL, constraints and flow have not changed since; the
+testbench gained ``+test=spread_pairs`` after it, which no sign-off run
+takes.
+
+.. code-block:: text
+
+   make signoff THREADS=12 SIGNOFF_CORES=11 SIGNOFF_SIDE_CORES=3 SIGNOFF_RECORD=1
+
+Two earlier starts of the same run were stopped and are not part of this
+record's figures. The first, on the RTL of commit b7c47bc with the slice of
+make_signoff_5, showed the spare register's clock-gate enable 388 ps late
+after the top's clock tree (run cache_spread_2). The second stopped in the
+slice's global route when the review of the response path led to commit
+a5f097d.
+
+Slice
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+   * - Placement
+     - -7.0 at one bank data pin (RTL of commit 5357cc0, ideal clocks)
+     - 
+   * - Clock tree
+     - +7.3
+     - +7.9
+   * - Global route
+     - -13.0
+     - +7.6
+   * - Detailed route
+     - 0 violations
+     - 
+   * - ECO, three rounds
+     - +2.2
+     - +3.1
+
+The ECO's second round stopped once on DRT-1231 at a scan-enable pin
+(``decide_data[53]_reg/SE``) and retried with that net routed again, as the
+ECO does.
+
+The slice's sign-off gives SIGNOFF FAIL on two checks:
+
+.. code-block:: text
+
+   FAIL  gatesim      24 of 25 items passed, 2715 s
+           fail pending/*/test=workload: nothing fails under the pending row iac_slice:gatesim:*/test=workload: remove the row
+   FAIL  mutants      1 of 2 items passed, 3146 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent)
+
+Every gate-level run passes, the workload among them, so the pending rows
+of the gate-level workload are removed. The mutants' miss stands in
+signoff/pending with its five survivors.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Slice figure
+     - make_signoff_5
+     - make_signoff_6
+   * - Setup at SS (ps)
+     - +6.6
+     - +2.2
+   * - Hold at FF, at SS (ps)
+     - +6.9, +10.1
+     - +6.7, +14.6
+   * - Worst data slew at SS (ps)
+     - 88.8
+     - 88.4
+   * - Clock skew (ps)
+     - 63.7
+     - 57.3
+   * - Port registers' mean clock arrival at SS (ps)
+     - 331.8
+     - 386
+   * - IR drop
+     - 0.62%
+     - 0.63%
+   * - Power at TT (mW)
+     - 32.8
+     - 33.6
+   * - Cells after synthesis, placed
+     - 49,341, 63,165
+     - 50,903, 64,853
+   * - Mutants, control mutants
+     - 27 of 30, 100%
+     - 25 of 30, 90%
+   * - Coverage, lines and branches
+     - 98.69%, 98.74%
+     - 98.71%, 98.76%
+
+Top
+---
+
+The top's floorplan counts the overflow lane: an 87.21 um spine and a die
+of 460.944 by 495.990 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+     - Other
+   * - Synthesis
+     - 
+     - 
+     - 49,537 cells
+   * - Placement
+     - +41.3
+     - +8.7
+     - 
+   * - Clock tree
+     - +5.5
+     - +7.7
+     - 
+   * - Global route
+     - -3.3
+     - +8.0
+     - 0 overflow, 1,703,131 um
+
+The top's detailed route had not ended when this record was written, and
+the top's sign-off, the own scripts, ir-levels and the hand-off had not
+run.
