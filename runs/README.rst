@@ -607,12 +607,12 @@ of global routing and the DRC count that of the detailed router.
        at seeds 2 and 3 open; 594,110 cells as placed; the top's sign-off stopped for memory after 10 checks; its timing checks alone pass, setup +9.4 ps and hold +6.6 ps; flat timing misses the 595 ps insertion at 611.5 ps and has no clock pin over 60 ps)
    * - make_signoff_6
      - both levels of commit a5f097d's RTL (overflow lane, twelve-entry write-back buffer, block_busy pacing, fixed
-       slice outline); the slice to GDS, views and sign-off; the top through global routing when recorded
-     - +2.2 slice (sign-off), -3.3 top (global route)
+       slice outline); the slice to GDS, views and sign-off; the top through detailed routing when recorded
+     - +2.2 slice (sign-off), -37.2 top (detailed route, extracted, before the ECO)
      - 0
-     - +6.7 slice (sign-off), +8.0 top (global route)
+     - +6.7 slice (sign-off), +2.1 top (detailed route)
      - 0 (slice and top)
-     - 0 (slice, after the detailed route and every ECO round)
+     - 0 (slice after the detailed route and every ECO round, top after the detailed route)
      - 
      - make_signoff_6 (slice SIGNOFF FAIL on mutants, 25 of 30, now pending, and on the gate-level workload's pending row,
        which nothing fails under any more; every gate-level run passes; top 49,537 cells after synthesis, +41.3 ps at

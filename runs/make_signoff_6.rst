@@ -131,7 +131,15 @@ of 460.944 by 495.990 um.
      - -3.3
      - +8.0
      - 0 overflow, 1,703,131 um
+   * - Detailed route (2,226 s)
+     - -37.2, extracted
+     - +2.1
+     - 0 violations; 55 slew violations and 7 clock drivers over 60 ps,
+       before the ECO
 
-The top's detailed route had not ended when this record was written, and
-the top's sign-off, the own scripts, ir-levels and the hand-off had not
-run.
+.. code-block:: text
+
+   ECO round 1 before: setup -37.2 ps, hold 2.1 ps, 55 slew violations, 7 clock drivers and 0 port-driven clock pins over 60 ps
+
+The top's ECO was in its first round when this record was written, and the
+top's sign-off, the own scripts, ir-levels and the hand-off had not run.
