@@ -162,6 +162,7 @@ module iac_slice
   logic order_pop;
   logic paced;
   logic block_busy_q;
+  logic block_busy_before_q;
   logic [1:0] quiet_cycles;
 
   // Lookup stage, one cycle after the tag and bank read
@@ -520,19 +521,22 @@ module iac_slice
   end
 
   // Pace window hits to the lookup's latency while misses flow
-  // From a window miss on, a window hit also reaches execute two cycles after it leaves select. The mode
-  // ends after two idle cycles in a row, and only while the block dispatched nothing in the previous cycle.
-  // Every operation then keeps one latency, so a slice that falls idle while the others run stays in step
-  // with them.
+  // From a window miss on, or once the block has dispatched in two cycles in a row, a window hit also
+  // reaches execute two cycles after it leaves select. The mode ends after two idle cycles in a row, and
+  // only while the block dispatched nothing in the previous cycle. Every operation then keeps one latency,
+  // so a slice that is idle while the others run stays in step with them. A lone request still answers
+  // unpaced, which keeps the load hit latency.
   always_ff @(posedge clk_core) begin
     if (!core_reset_n) begin
       block_busy_q <= 1'b0;
+      block_busy_before_q <= 1'b0;
       paced <= 1'b0;
       quiet_cycles <= '0;
     end else begin
       block_busy_q <= block_busy;
+      block_busy_before_q <= block_busy_q;
       quiet_cycles <= (!select_valid && order_empty) ? ((quiet_cycles == 2'd3) ? 2'd3 : quiet_cycles + 2'd1) : 2'd0;
-      if (go_launch) begin
+      if (go_launch || (block_busy_q && block_busy_before_q)) begin
         paced <= 1'b1;
       end else if (quiet_cycles[1] && !block_busy_q) begin
         paced <= 1'b0;
