@@ -17,7 +17,7 @@ SIGNOFF := signoff run -j $(SIGNOFF_CORES)
 # Continuous integration
 # The function checks and the slice flow are independent, so CI runs them side by side (make -j2),
 # the two longest first.
-ci: slice-place mutants model-test bench coverage four-state early check-floorplan
+ci: slice-place mutants model-test bench coverage spread-pairs four-state early check-floorplan
 
 # Reference model
 model-test:
@@ -38,7 +38,7 @@ mutants:
 coverage:
 	$(SIGNOFF) signoff/iac_top.toml --only coverage --out build/signoff/ci_coverage
 
-# Rotating-pair spread runs, outside CI while they fall (spread_pairs in signoff/pending)
+# Rotating-pair spread runs, outside the sign-off's bench list, whose runs must stay short
 spread-pairs:
 	scripts/spread_pairs.sh build/spread_pairs "$(SPREAD_PAIRS_SEEDS)"
 

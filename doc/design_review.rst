@@ -240,11 +240,12 @@ purpose. When the bench's run list changes, correct that column here.
        cannot make up (3,396 to 3,416 requests per 1,000 cycles).
      - high
      - Slices keep paced mode while the block dispatched in the previous
-       cycle (``block_busy``). About one stream in twelve still falls, and
-       two overflow lanes, which cut that to 1 in 120, take the top over its
-       synthesis ceiling, so the miss stays listed.
-     - ``+test=spread_pairs`` (outside the sign-off's bench list while it
-       falls), run cache_spread_2
+       cycle (``block_busy``), and enter it once the block has dispatched in
+       two cycles in a row. A slice that is idle as a stream starts then
+       answers at the paced latency too, so the busy slices never fall
+       behind.
+     - ``+test=spread_pairs`` (``make spread-pairs``, in CI), runs
+       cache_spread_2 and cache_spread_3
    * - S11
      - The spine's wire budget left out the overflow lane, which at 60% of
        the M4 and M6 tracks would take the die past 230,000 um2.

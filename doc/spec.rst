@@ -358,13 +358,16 @@ slot, loads the registers and moves the round-robin pointer. The lane's data
 select and the overflow lane use the choice, which does not depend on it.
 
 A slice that answers out of step with the others of its group makes those
-meetings. A slice that has lost a cycle stays one cycle late, and the
-overflow lane absorbs one such meeting per cycle. A slice that wakes from
-idle would answer its first window hits two cycles early if its paced mode
-had ended, so the top sends every slice ``block_busy``, a register that is
-high in the cycle after any dispatch, and a slice ends paced mode only while
-it is low (rule 8 of the pipeline rules). With the block idle, a lone window
-hit is answered in 9 cycles.
+meetings. A slice at one request per cycle that has lost a cycle stays one
+cycle late until the dispatch pauses, and the overflow lane absorbs one such
+meeting per cycle. A slice that is idle while a stream starts or runs would
+answer its first window hits two cycles early outside paced mode, so the top
+sends every slice ``block_busy``, a register that is high in the cycle after
+any dispatch. A slice enters paced mode once it has been high for two cycles
+in a row and leaves it only while it is low (rule 8 of the pipeline rules).
+Only window hits of a stream's first two groups can still be answered early,
+and no older response is then in flight for them to meet.
+With the block idle, a lone window hit is answered in 9 cycles.
 
 Other top units
 ---------------
@@ -452,12 +455,15 @@ These rules keep one texel in one entry and every operation in ticket order.
    that is still in lookup or decision waits in the hit buffer, so that
    select takes an operation in every cycle. From a window miss on, every
    window hit waits until two cycles after it left select, as a miss does.
-   This paced mode ends once select and the stages between select and
-   execute have been empty for two cycles in a row and the block dispatched
-   nothing in the previous cycle (``block_busy`` low at the slice's pin
-   register). Every operation then executes three cycles after select, and
-   the responses of one dispatch leave the slices together, also when a
-   slice has been idle while the others ran. The head of
+   This paced mode also starts once the block has dispatched in two cycles
+   in a row (``block_busy`` high at the slice's pin register in two
+   consecutive cycles). It ends once select and the stages between select
+   and execute have been empty for two cycles in a row and the block
+   dispatched nothing in the previous cycle. Every operation then executes
+   three cycles after select, and the responses of one dispatch leave the
+   slices together, also when a slice has been idle while the others ran or
+   since before the stream began. A lone request keeps the block busy for
+   one cycle only, so it is not paced. The head of
    the buffer joins the wait queue when its entry's L2 read is pending, and
    waits while its entry has queued operations. A hit on an entry with queued
    operations never enters the buffer. It joins the wait queue straight from
@@ -565,10 +571,9 @@ entries of the hit buffer hold.
 
 At four requests per cycle, each slice of a group takes one request and gives
 one response in every cycle, and so does each shader port. A slice that has
-lost a cycle, or one that answers a window hit early after it fell idle,
-gives responses that meet another slice's at a shader port.
+lost a cycle gives responses that meet another slice's at a shader port.
 `Response path`_ gives how the top takes such a response without stopping
-the slice.
+the slice, and how paced mode keeps every slice at one latency.
 
 Wait queue
 ----------

@@ -853,13 +853,23 @@ begin
   endif;
 
   -- Enter or leave paced mode
-  -- A launch starts it. It ends once the slice has had nothing in select or between select and execute for
-  -- three cycles, and only while the block is not busy, so an idle slice stays paced while other slices
-  -- take requests.
+  -- A launch starts it, and so does a busy block. The RTL starts it once the block has been busy for two
+  -- cycles in a row, which is one of the model's choices. It ends once the slice has had nothing in select
+  -- or between select and execute for three cycles, and only while the block is not busy, so an idle slice
+  -- stays paced while other slices take requests. A start while idle lets the mode end in the next cycle
+  -- that is idle and not busy, the earliest that the RTL allows.
   idle := !now.select.valid & now.order_count = 0;
   if launched then
     pipeline.paced := true;
     pipeline.quiet := 0;
+  elsif !now.paced & block_busy then
+    cover "paced mode starts while the block is busy" true;
+    pipeline.paced := true;
+    if idle then
+      pipeline.quiet := 2;
+    else
+      pipeline.quiet := 0;
+    endif;
   elsif now.paced then
     if !idle then
       pipeline.quiet := 0;
@@ -983,11 +993,12 @@ ruleset completing: EntryOrNone; drained: boolean; response_full: boolean; cache
 end;
 
 -- Cycles while the block is busy
--- They are offered only in the cycles in which the block's activity decides the end of paced mode, to avoid
--- firing the same cycle twice. Nothing is in decision then, so the lookup has no outcome to choose.
+-- They are offered only in the cycles in which the block's activity decides the start or the end of paced
+-- mode, to avoid firing the same cycle twice. Nothing is in decision then, so the lookup has no outcome to
+-- choose.
 ruleset texel: Texel; opcode: Opcode; completing: EntryOrNone; drained: boolean; response_full: boolean do
   rule "cycle with an arrival while the block is busy"
-    pace_may_end(pipeline)
+    (pace_may_end(pipeline) | !pipeline.paced)
     & (!response_full | pipeline.execute.valid)
     & (!drained | pipeline.write_back.valid)
     & (completing = WINDOW_DEPTH | pipeline.window[completing].state = PENDING)
@@ -1000,7 +1011,7 @@ end;
 
 ruleset completing: EntryOrNone; drained: boolean; response_full: boolean do
   rule "cycle without an arrival while the block is busy"
-    pace_may_end(pipeline)
+    (pace_may_end(pipeline) | !pipeline.paced)
     & (!response_full | pipeline.execute.valid)
     & (!drained | pipeline.write_back.valid)
     & (completing = WINDOW_DEPTH | pipeline.window[completing].state = PENDING)
