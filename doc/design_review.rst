@@ -269,7 +269,8 @@ count stands at nine against the allowed ten. The bench figure
 ``hit_load_latency_cycles`` of ``+test=workload`` measures it.
 
 The remaining bench runs cover the interface without a review case behind
-them: ``+test=opcodes`` (every opcode, CMPXCHG and the unused opcodes),
+them: ``+test=opcodes`` (every opcode, CMPXCHG, compares of values that
+first differ at each bit, and the unused opcodes),
 ``+test=ring_reset`` (a ring reset alone in mid-traffic, and a ring access
 in the first cycle after it), ``+test=random`` (mixed traffic against the
 reference model) and ``+test=cache_sweep`` (every cache line of every slice

@@ -39,6 +39,10 @@ module iac_tb;
   localparam int SAME_TEXEL_GOAL = 1000;
   localparam int HIT_LATENCY_GOAL = 10;
 
+  // Slice sizes of the specification
+  localparam int WINDOW_DEPTH = 24;
+  localparam int WAIT_QUEUE_DEPTH = 64;
+
   // Bench settings
   localparam logic [5:0] NODE_ID = 6'h2D;
   localparam logic [27:0] TAG_BASE = 28'h5A3_C001;
@@ -2851,6 +2855,68 @@ module iac_tb;
       record_check("BUSY_ENTRY_NEVER_VICTIM: every ADD on V was kept on slices 1 and 5");
     endtask
 
+    // LOAD alone on a texel that the window should hold
+    task load_window_hit(input int port, input logic [39:0] address, input string label, inout int peak);
+      load_check(port, address);
+      wait_idle(label);
+      if (last_latency[port] > peak) begin
+        peak = last_latency[port];
+      end
+      if (last_latency[port] > HIT_LATENCY_GOAL) begin
+        record_error($sformatf("%s: LOAD of %010h answered %0d cycles after its transfer, over the %0d of a window hit, so the window did not hold it",
+                               label, address, last_latency[port], HIT_LATENCY_GOAL));
+      end
+    endtask
+
+    // Least recently used victim of a full window
+    // Slice 2 is empty at the start of the run. Its window takes one cold texel for each entry, and LOADs in a
+    // fixed order then set their recency. Each texel must then hit the window alone, and each new texel must
+    // evict the least recently used one, so the next oldest still hits. The new texels follow idle gaps of
+    // zero to three cycles, so that the allocation falls on both phases of a victim choice that alternates
+    // while the slice is idle.
+    task check_window_order();
+      logic [39:0] order [$];
+      logic [39:0] address;
+      int peak;
+      int errors_before;
+      set_l2(10, 40, 1, 4);
+      peak = 0;
+      errors_before = error_count;
+      record_step($sformatf("window order: %0d cold texels fill the window of slice 2, then one LOAD of each sets their recency", WINDOW_DEPTH));
+      for (int k = 0; k < WINDOW_DEPTH; k++) begin
+        address = texel_address(2, TAG_BASE ^ 28'h0B7_0000, 32 + k, k % 2);
+        push_operation(k % 4, address, OP_ADD, {4{32'(k + 1)}});
+        order.push_back(address);
+      end
+      wait_idle("window order fill");
+      foreach (order[k]) begin
+        load_check(k % 4, order[k]);
+      end
+      wait_idle("window order recency");
+
+      // Every texel of the full window
+      record_step($sformatf("window order: each of the %0d texels loaded alone, oldest first, hits the window", WINDOW_DEPTH));
+      foreach (order[k]) begin
+        load_window_hit(k % 4, order[k], "window order, full window", peak);
+      end
+
+      // New texels after idle gaps
+      for (int round = 0; round < 4; round++) begin
+        address = texel_address(2, TAG_BASE ^ 28'h0B7_0000, 64 + round, round % 2);
+        wait_core(round);
+        push_operation(round % 4, address, OP_ADD, {4{32'h0000_0100}});
+        wait_idle("window order new texel");
+        void'(order.pop_front());
+        order.push_back(address);
+        load_window_hit((round + 1) % 4, order[0], $sformatf("window order, next oldest after new texel %0d", round), peak);
+        order.push_back(order.pop_front());
+      end
+      if (error_count == errors_before) begin
+        record_check($sformatf("window order: the window held %0d texels, and each new texel evicted the least recently used one (LOADs answered in at most %0d cycles)",
+                               WINDOW_DEPTH, peak));
+      end
+    endtask
+
     // Evictions racing requests, back-to-back misses and shared sets
     task test_eviction();
       int slice;
@@ -2869,6 +2935,9 @@ module iac_tb;
       set_l2(10, 40, 1, 4);
       slice = 5;
       fresh = 0;
+
+      // Victim order of a full window on slice 2
+      check_window_order();
 
       // Cases on empty sets of slice 0
       check_set_refills();
@@ -3144,6 +3213,45 @@ module iac_tb;
       end
     endtask
 
+    // Window hit behind a full wait queue
+    // The miss and the operations behind it fill the 64 places of the queue exactly, so select stays free and
+    // a LOAD of a texel in the window of the same slice is answered while the miss's read is held.
+    task check_full_queue();
+      logic [39:0] cold;
+      logic [39:0] warm;
+      int unsigned load_sequence;
+      longint start;
+      cold = texel_address(5, TAG_BASE ^ 28'h0FA_0000, 171, 1);
+      warm = texel_address(5, TAG_BASE ^ 28'h0FA_0000, 172, 0);
+      set_l2(10, 40, 1, 4);
+      push_operation(0, warm, OP_ADD, {4{32'h0000_0007}});
+      wait_idle("full queue warm");
+      record_step($sformatf("full queue: %0d operations on a cold texel of slice 5 with its L2 read held, then a LOAD of a texel in the window of slice 5",
+                            WAIT_QUEUE_DEPTH));
+      l2_hold[cold] = 1;
+      for (int j = 0; j < WAIT_QUEUE_DEPTH; j++) begin
+        push_random(j % 4, cold, 0);
+      end
+      load_sequence = next_sequence;
+      load_check(0, warm);
+
+      // Wait for the LOAD with the read still held
+      start = edge_number;
+      while (!answered[load_sequence % SEQUENCE_RING] && edge_number - start < 1000) begin
+        @(posedge clk_core);
+      end
+      if (!answered[load_sequence % SEQUENCE_RING]) begin
+        record_error($sformatf("full queue: the LOAD of the window texel waited %0d cycles behind %0d operations on a held miss, so the wait queue held fewer",
+                               edge_number - start, WAIT_QUEUE_DEPTH));
+      end else begin
+        record_check($sformatf("full queue: the LOAD of the window texel came back %0d cycles after the operations were offered, with the queue full and the read held",
+                               edge_number - start));
+      end
+      l2_hold.delete(cold);
+      wait_idle("full queue release");
+      record_check("full queue: the queued operations replayed after the read was released");
+    endtask
+
     // Same-texel stream from a cold texel
     task test_hot_texel();
       int rate;
@@ -3185,6 +3293,9 @@ module iac_tb;
       wait_idle("full queues on every slice");
       set_l2(60, 100, 1, 4);
       record_check("R6: queued operations on every slice replayed in ticket order");
+
+      // Full wait queue beside a window hit
+      check_full_queue();
 
       // Cold stream on one slice while the other slices work
       set_l2(100, 200, 1, 4);
@@ -3482,6 +3593,32 @@ module iac_tb;
       end
       wait_idle("corner pairs");
       record_check("all 64 corner pairs of every used opcode matched");
+
+      // Compares of values that first differ at each bit
+      // Each channel's two values agree above bit k and differ at bit k, and the bits below it are random, so the
+      // compare rests on the carry out of bit k alone. Either value holds the set bit in turn.
+      record_step("compare carries: SMIN, SMAX, UMIN and UMAX on values that first differ at each bit, on every channel");
+      for (int k = 0; k < 32; k++) begin
+        for (int side = 0; side < 2; side++) begin
+          for (int op = OP_SMIN; op <= OP_UMAX; op++) begin
+            address = texel_address((k + op) % 8, TAG_BASE, 121, side);
+            for (int c = 0; c < 4; c++) begin
+              texel[32*c +: 32] = $urandom();
+              operand[32*c +: 32] = texel[32*c +: 32];
+              for (int b = 0; b < k; b++) begin
+                operand[32*c + b] = 1'($urandom_range(0, 1));
+              end
+              texel[32*c + k] = 1'(side);
+              operand[32*c + k] = 1'(1 - side);
+            end
+            push_operation((k + side) % 4, address, OP_XCHG, texel);
+            push_operation((k + side + 1) % 4, address, 4'(op), operand);
+            push_operation((k + side + 2) % 4, address, OP_LOAD, '0);
+          end
+        end
+      end
+      wait_idle("compare carries");
+      record_check("compare carries: all 256 compares of values that first differ at one bit matched");
 
       // Every opcode back to back behind an L2 miss and behind a cache fill
       for (int path = 0; path < 2; path++) begin
