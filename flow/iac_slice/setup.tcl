@@ -53,6 +53,10 @@ set pin_layers {M3 M5}
 # driven from the top through the port, read 87.1 to 94.7 ps at SS in flat timing (make_signoff_3).
 set clock_port_buffer {clk_core BUFx24_ASAP7_75t_L}
 
+# Clock gates: each gate further than this many um from the middle of its registers is moved there
+# before the tree is built (flow/lib/cts.tcl)
+set clock_gates_to_sinks 20
+
 # Scan chains by clock, numbered as the bits of scan_in and scan_out
 set scan_chains {clk_core {0 1 2 3}}
 

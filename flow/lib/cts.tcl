@@ -70,6 +70,46 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Move each clock gate to the middle of its registers, where its own tree will start
+# The placer leaves a gate near its enable logic, up to 60 um from the centre of its registers, and the
+# tree builder then reached the root of the gate's tree through two slew buffers. The gate of the L2
+# request registers so ended seven buffers above its registers and set the latest sink of the slice.
+if {[info exists clock_gates_to_sinks]} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach sink [$gated_net getITerms] {
+      if {[$sink isInputSignal]} {
+        lassign [[$sink getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $xs] == 0} {
+      continue
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+    set y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+    lassign [$inst getLocation] gate_x gate_y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $clock_gates_to_sinks * 1000} {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  detailed_placement
+  puts "Clock: $moved clock gates moved to the middle of their registers"
+}
+
 # Build the tree from the clock pin in the middle of the spine edge
 # Non-default rules are left off, since timing repair after the tree stopped on them (ODB-0445).
 flow_step "Building the clock tree"
