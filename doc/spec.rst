@@ -1019,7 +1019,12 @@ Inside the slice, the tree builder places BUFx8 to BUFx16f buffers, with at
 most 20 sinks within 40 um under each leaf buffer. The clock gates are
 clustered the same way, and the branches are balanced by padding buffers
 rather than by dummy loads. The memories hang on the register tree through
-short buffer chains.
+short buffer chains. Before the tree is built, each clock gate that lies
+more than 20 um from the middle of its registers' bounding box is moved
+there, so that the tree below the gate starts beside it. A gate left by the
+placer near its enable logic reaches its own tree through long wires and
+slew buffers, and the deepest such branch sets the insertion delay of every
+register once the branches are padded to it.
 
 The maximum transition on a clock is 60 ps at the slow corner. The timer
 checks this limit only while the clocks are ideal, so the flow itself holds
