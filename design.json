@@ -72,7 +72,7 @@
       "+test=ring",
       "+test=flush",
       "+test=opcodes",
-      "+test=cache_sweep"
+      "+test=cache_sweep +tag_upset=128"
     ]
   },
   "spec": "doc/spec.rst",

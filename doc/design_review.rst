@@ -273,5 +273,8 @@ them: ``+test=opcodes`` (every opcode, CMPXCHG, compares of values that
 first differ at each bit, and the unused opcodes),
 ``+test=ring_reset`` (a ring reset alone in mid-traffic, and a ring access
 in the first cycle after it), ``+test=random`` (mixed traffic against the
-reference model) and ``+test=cache_sweep`` (every cache line of every slice
-through a fill, a dirty eviction and a retag from each bank).
+reference model) and ``+test=cache_sweep +tag_upset=128`` (every cache line
+of every slice through a fill, a dirty eviction and a retag from each bank,
+then fills, hits, retags and a flush on the sets of tag rows 128 to 161, whose
+model keeps a different bit of each row upset, each step with the L2 traffic
+of a cache without upsets).

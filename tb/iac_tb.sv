@@ -3847,6 +3847,175 @@ module iac_tb;
       end
       wait_idle("sweep second pass");
       record_check("sweep: after a retag from bank 0 every bank-1 line refilled, and every texel of the first tag kept its ADD");
+
+      // Repeat the cache rules on upset tag rows
+      if ($value$plusargs("tag_upset=%d", upset_first)) begin
+        check_tag_upsets();
+      end
+    endtask
+
+    // Upset tag rows, one for each bit of the row
+    localparam int UPSET_ROWS = 34;
+    localparam int UPSET_SETS = 8 * UPSET_ROWS;
+    localparam int UPSET_TEXELS = 2 * UPSET_SETS;
+    localparam int UPSET_FILLERS = 8 * 2 * WINDOW_DEPTH;
+
+    int upset_first;
+    longint upset_reads_mark;
+    longint upset_writes_mark;
+
+    // Texels of the upset tag rows
+    // Offset b from the first upset row gives the set whose tag row has bit b upset. The tag alternates with
+    // the set and the slice between a base and its complement, so that every tag bit is upset as a 0 on some
+    // slices and as a 1 on the others.
+    function logic [39:0] upset_texel(input int slice, input int offset, input int bank, input bit retagged);
+      logic [27:0] tag;
+      tag = TAG_BASE ^ 28'h0C7_0000;
+      if ((slice + offset) % 2 == 1) begin
+        tag = ~tag;
+      end
+      if (retagged) begin
+        tag = tag ^ 28'h000_0100;
+      end
+      return texel_address(slice, tag, upset_first + offset, bank);
+    endfunction
+
+    // Evict every window entry with LOADs of twice as many texels in other sets
+    task push_upset_fillers();
+      for (int k = 0; k < 2 * WINDOW_DEPTH; k++) begin
+        for (int slice = 0; slice < 8; slice++) begin
+          load_check(int'(next_sequence % 4), texel_address(slice, TAG_BASE ^ 28'h0C9_0000, (upset_first + UPSET_ROWS + k / 2) % 256, k % 2));
+        end
+      end
+    endtask
+
+    // Compare the L2 traffic since the last mark with the traffic of an upset-free cache
+    task check_upset_traffic(input string label, input longint reads_wanted, input longint writes_wanted);
+      longint reads;
+      longint writes;
+      reads = l2_reads_total - upset_reads_mark;
+      writes = l2_writes_total - upset_writes_mark;
+      if (reads != reads_wanted || writes != writes_wanted) begin
+        record_error($sformatf("%s: %0d L2 reads and %0d L2 writes, wanted %0d and %0d", label, reads, writes, reads_wanted, writes_wanted));
+      end else begin
+        record_check($sformatf("%s: %0d L2 reads and %0d L2 writes, as with no upset", label, reads, writes));
+      end
+      upset_reads_mark = l2_reads_total;
+      upset_writes_mark = l2_writes_total;
+    endtask
+
+    // Check each texel's L2 reads and writes, and its L2 value once it was written back
+    task check_upset_texels(input string label, input bit retagged, input int reads_wanted, input int writes_wanted);
+      logic [39:0] address;
+      int reads;
+      int writes;
+      int wrong;
+      wrong = 0;
+      for (int slice = 0; slice < 8; slice++) begin
+        for (int offset = 0; offset < UPSET_ROWS; offset++) begin
+          for (int bank = 0; bank < 2; bank++) begin
+            address = upset_texel(slice, offset, bank, retagged);
+            reads = l2_read_count.exists(address) ? l2_read_count[address] : 0;
+            writes = l2_write_count.exists(address) ? l2_write_count[address] : 0;
+            if (reads != reads_wanted || writes != writes_wanted) begin
+              wrong++;
+              if (wrong <= 5) begin
+                record_error($sformatf("%s: slice %0d set %0d bank %0d (tag row bit %0d upset) texel %010h: %0d L2 reads and %0d L2 writes, wanted %0d and %0d",
+                                       label, slice, upset_first + offset, bank, offset, address, reads, writes, reads_wanted, writes_wanted));
+              end
+            end else if (writes > 0 && l2_read_memory(address) !== reference_read(address)) begin
+              wrong++;
+              if (wrong <= 5) begin
+                record_error($sformatf("%s: slice %0d set %0d bank %0d (tag row bit %0d upset) texel %010h: L2 holds %032h, wanted %032h",
+                                       label, slice, upset_first + offset, bank, offset, address, l2_read_memory(address), reference_read(address)));
+              end
+            end
+          end
+        end
+      end
+      if (wrong == 0) begin
+        record_check($sformatf("%s: each of the %0d texels had %0d L2 reads and %0d L2 writes", label, UPSET_TEXELS, reads_wanted, writes_wanted));
+      end else begin
+        record_error($sformatf("%s: %0d of the %0d texels had other L2 traffic or another L2 value", label, wrong, UPSET_TEXELS));
+      end
+    endtask
+
+    // Fill, hit, retag and flush on upset tag rows of every slice
+    // Every step has the L2 traffic that it would have with no upset. A line's texel counts one L2 read
+    // for its fill and one L2 write for its write-back, and a texel that stays in the cache has neither.
+    task check_tag_upsets();
+      logic [39:0] address;
+      if (upset_first < 0 || upset_first + UPSET_ROWS > 256) begin
+        record_error($sformatf("+tag_upset=%0d leaves rows 0 to 255 of the tag SRAM", upset_first));
+        return;
+      end
+      record_step($sformatf("upsets: tag rows %0d to %0d hold bit 0 to %0d inverted, on every slice; flush, then fill, hit, retag and flush on their sets",
+                            upset_first, upset_first + UPSET_ROWS - 1, UPSET_ROWS - 1));
+      flush_block("upsets: flush before");
+      compare_memory("upsets: flush before", 0);
+      upset_reads_mark = l2_reads_total;
+      upset_writes_mark = l2_writes_total;
+
+      // Fill both lines of each set
+      record_step("upsets: ADD on both texels of each upset set, filling the cache lines");
+      for (int offset = 0; offset < UPSET_ROWS; offset++) begin
+        for (int bank = 0; bank < 2; bank++) begin
+          for (int slice = 0; slice < 8; slice++) begin
+            address = upset_texel(slice, offset, bank, 0);
+            push_operation(int'(next_sequence % 4), address, OP_ADD, random_operand(OP_ADD, address));
+          end
+        end
+      end
+      wait_idle("upsets: fills");
+      check_upset_traffic("upsets: fills, the second lookup of each set on a corrected tag", UPSET_TEXELS, 0);
+      push_upset_fillers();
+      wait_idle("upsets: window eviction");
+      check_upset_traffic("upsets: fillers evict the dirty texels into their cache lines", UPSET_FILLERS, 0);
+
+      // Hit each line
+      record_step("upsets: LOAD of each texel, a cache hit on a corrected tag");
+      for (int offset = 0; offset < UPSET_ROWS; offset++) begin
+        for (int bank = 0; bank < 2; bank++) begin
+          for (int slice = 0; slice < 8; slice++) begin
+            load_check(int'(next_sequence % 4), upset_texel(slice, offset, bank, 0));
+          end
+        end
+      end
+      wait_idle("upsets: hits");
+      check_upset_traffic("upsets: hits", 0, 0);
+      check_upset_texels("upsets: hits", 0, 1, 0);
+      push_upset_fillers();
+      wait_idle("upsets: window eviction");
+      check_upset_traffic("upsets: fillers hit and evict the dirty texels into their cache lines", 0, 0);
+
+      // Retag each set
+      record_step("upsets: LOAD under another tag in bank 0 of each set, writing back both dirty lines under the corrected tag");
+      for (int offset = 0; offset < UPSET_ROWS; offset++) begin
+        for (int slice = 0; slice < 8; slice++) begin
+          load_check(int'(next_sequence % 4), upset_texel(slice, offset, 0, 1));
+        end
+      end
+      wait_idle("upsets: retags");
+      check_upset_traffic("upsets: retags", UPSET_SETS, UPSET_TEXELS);
+      check_upset_texels("upsets: retags", 0, 1, 1);
+
+      // Flush dirty lines
+      record_step("upsets: ADD on both texels of the new tag, fillers, then a flush that writes back every line under its corrected tag");
+      for (int offset = 0; offset < UPSET_ROWS; offset++) begin
+        for (int bank = 0; bank < 2; bank++) begin
+          for (int slice = 0; slice < 8; slice++) begin
+            address = upset_texel(slice, offset, bank, 1);
+            push_operation(int'(next_sequence % 4), address, OP_ADD, random_operand(OP_ADD, address));
+          end
+        end
+      end
+      push_upset_fillers();
+      wait_idle("upsets: dirty lines");
+      check_upset_traffic("upsets: fills of bank 1 and fillers", UPSET_SETS, 0);
+      flush_block("upsets: flush");
+      compare_memory("upsets: flush", 0);
+      check_upset_traffic("upsets: flush", 0, UPSET_TEXELS);
+      check_upset_texels("upsets: flush", 1, 1, 1);
     endtask
 
     // Mixed random traffic on a small address set
