@@ -136,10 +136,27 @@ of 460.944 by 495.990 um.
      - +2.1
      - 0 violations; 55 slew violations and 7 clock drivers over 60 ps,
        before the ECO
+   * - ECO, three rounds (6,403 s)
+     - +5.5
+     - +3.1
+     - no slew violation, no clock driver over 60 ps
+
+The ECO took three rounds (6,403 s), the first of which stopped once on
+DRT-1231 at a scan input pin (``slice_req_addr[121]_reg/SI``) and routed
+that net again:
 
 .. code-block:: text
 
-   ECO round 1 before: setup -37.2 ps, hold 2.1 ps, 55 slew violations, 7 clock drivers and 0 port-driven clock pins over 60 ps
+   ECO round 1 after: setup -7.0 ps, hold -1.4 ps, 2 slew violations, 4 clock drivers and 0 port-driven clock pins over 60 ps (before -37.2, 2.1, 55 and 7)
+   ECO round 2 after: setup -1.9 ps, hold 2.9 ps, 0 slew violations, 0 clock drivers and 0 port-driven clock pins over 60 ps (before -7.0, -1.4, 2 and 4)
+   ECO round 3 after: setup 5.5 ps, hold 3.1 ps, 0 slew violations, 0 clock drivers and 0 port-driven clock pins over 60 ps (before -1.9, 2.9, 0 and 0)
 
-The top's ECO was in its first round when this record was written, and the
-top's sign-off, the own scripts, ir-levels and the hand-off had not run.
+The final stage reads setup +5.5 ps and hold +3.1 ps at SS on the
+extracted wires, at a core utilization of 0.981 (59,592 um2 of cells and
+164,367 um2 of slices in 228,375 um2).
+
+The run was resumed in a second session from its saved stages. The slice's
+sign-off ran again there (the sign-off empties its folder), on the
+testbench of commit 2ce5a41, and gave SIGNOFF OPEN with only the mutants
+open (25 of 30). The top's sign-off then started at low priority beside
+make_signoff_7.
