@@ -61,7 +61,4 @@ set clock_gates_to_sinks 20
 set scan_chains {clk_core {0 1 2 3}}
 
 # Placement
-# Routability-driven, since the corner beside the request pins reached 55% cell density in global placement
-# and global routing then ended with 446 overflows there (make_signoff_7's first slice route).
 set place_density 0.62
-set place_options {-routability_driven}

@@ -25,10 +25,15 @@ check_placement
 global_connect
 
 # Route globally, supplies aside
-# Every routing layer keeps a quarter of its tracks back for the detailed router, as the platform does.
+# Every routing layer keeps a quarter of its tracks back for the detailed router, as the platform does,
+# unless flow/LEVEL/route_settings.tcl sets routing_layer_adjustment.
 flow_step "Global routing"
 flow_read_sdc func
-set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+set routing_layer_adjustment 0.25
+if {[file exists flow/$level/route_settings.tcl]} {
+  source flow/$level/route_settings.tcl
+}
+set_global_routing_layer_adjustment [join $signal_layers -] $routing_layer_adjustment
 global_route -congestion_iterations 100 -congestion_report_file $build_dir/5_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
