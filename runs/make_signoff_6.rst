@@ -158,5 +158,52 @@ extracted wires, at a core utilization of 0.981 (59,592 um2 of cells and
 The run was resumed in a second session from its saved stages. The slice's
 sign-off ran again there (the sign-off empties its folder), on the
 testbench of commit 2ce5a41, and gave SIGNOFF OPEN with only the mutants
-open (25 of 30). The top's sign-off then started at low priority beside
-make_signoff_7.
+open (25 of 30). The top's sign-off then ran at low priority beside
+make_signoff_7 and gave SIGNOFF OPEN, with only the static IR drop open
+(pending ``iac_top:ir``) and the levels check, which reads the slice's
+OPEN:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 7506 s
+           fail drop/VDD: 10.292 % (at most 2), 72 mV at wire98533 (226.26, 39.96)
+           fail drop/VSS: 12.559 % (at most 2), 87.9 mV at u_slice_0 (61.992, 394.74)
+   SIGNOFF OPEN iac_top (not signed off): 27 passed; open: ir, levels
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Top figure
+     - make_signoff_5
+     - make_signoff_6
+   * - Setup at SS, hold at FF (ps)
+     - +9.4, +6.6 (timing checks alone)
+     - +5.6, +4.2
+   * - Gate-level runs
+     - not run to a result
+     - 24 of 24 pass
+   * - Mutants, control mutants
+     - 
+     - 29 of 30, 90%
+   * - Coverage, lines and branches
+     - 
+     - 98.99%, 98.77%
+   * - Static IR drop, VDD and VSS
+     - not run to a result
+     - 10.29%, 12.56%
+   * - Power (mW)
+     - 
+     - 297.8, of which 268.8 in the slices
+   * - Cells after synthesis, placed
+     - 
+     - 49,529, 91,193
+   * - DRC, LVS
+     - not run to a result
+     - pass, pass
+
+The IR drop is above the study's estimate of 8.33% and 9.88% for the same
+grid and bumps (run iac_top_ir_bumps_1). runs/iac_top_route.png shows this
+top (``make top-route-image``). The own scripts of this run (flat timing,
+the scan shift, ir-levels and the hand-off) were running when this was
+written; make_signoff_7 repeats them on the present RTL.

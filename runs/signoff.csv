@@ -29,24 +29,32 @@ iac_slice,synth_cells,50903
 iac_slice,timed_endpoints,54482
 iac_slice,wire_length_um,510489
 iac_top,bench_cache_hit_stream_ops_per_kcycle,1000
+iac_top,bench_cache_random_stream_ops_per_kcycle,1000
 iac_top,bench_hit_load_latency_cycles,9
 iac_top,bench_hot_texel_ops_per_kcycle,1000
 iac_top,bench_same_texel_ops_per_kcycle,1000
 iac_top,bench_spread_cache_atomic_requests_per_kcycle,4000
+iac_top,bench_spread_cache_random_atomic_dirty_requests_per_kcycle,4000
+iac_top,bench_spread_cache_random_atomic_requests_per_kcycle,4000
+iac_top,bench_spread_cache_random_dirty_requests_per_kcycle,4000
+iac_top,bench_spread_cache_random_eight_slices_atomic_dirty_requests_per_kcycle,4000
+iac_top,bench_spread_cache_random_eight_slices_atomic_requests_per_kcycle,4000
+iac_top,bench_spread_cache_random_eight_slices_requests_per_kcycle,4000
+iac_top,bench_spread_cache_random_requests_per_kcycle,4000
 iac_top,bench_spread_cache_requests_per_kcycle,4000
 iac_top,bench_spread_four_slices_requests_per_kcycle,4000
 iac_top,bench_spread_requests_per_kcycle,4000
 iac_top,bench_spread_window_requests_per_kcycle,4000
-iac_top,cell_area_um2,13564.8
-iac_top,core_area_um2,228126
-iac_top,die_area_um2,228375
+iac_top,cell_area_um2,14529.5
+iac_top,core_area_um2,228375
+iac_top,die_area_um2,228624
 iac_top,excepted_endpoints,583
 iac_top,exceptions,7
-iac_top,hold_slack_ns,0.006626
+iac_top,hold_slack_ns,0.004158
 iac_top,max_delays_ns,1.176
 iac_top,period_ns,1.176
-iac_top,power_mw,247.648
-iac_top,setup_slack_ns,0.00515
-iac_top,synth_cells,47779
-iac_top,timed_endpoints,78519
-iac_top,wire_length_um,1.4515e+06
+iac_top,power_mw,297.809
+iac_top,setup_slack_ns,0.005555
+iac_top,synth_cells,49529
+iac_top,timed_endpoints,80791
+iac_top,wire_length_um,1.52721e+06
