@@ -204,6 +204,10 @@ OPEN:
 
 The IR drop is above the study's estimate of 8.33% and 9.88% for the same
 grid and bumps (run iac_top_ir_bumps_1). runs/iac_top_route.png shows this
-top (``make top-route-image``). The own scripts of this run (flat timing,
-the scan shift, ir-levels and the hand-off) were running when this was
-written; make_signoff_7 repeats them on the present RTL.
+top (``make top-route-image``). Of the own scripts, the SLVT share, the
+cell count over the levels (610,017 cells as placed, +2.7% from the plan's
+594,000) and the top's channel widths passed. The run was then stopped,
+since its two flat-timing sessions (13.4 and 12.2 GB) left 1 GB of memory
+free beside make_signoff_7's slice route (13.5 GB) and CI. Flat timing, the
+scan shift, ir-levels and the hand-off have no result from this run;
+make_signoff_7 repeats them on the present RTL.
