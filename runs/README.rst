@@ -607,13 +607,32 @@ of global routing and the DRC count that of the detailed router.
        at seeds 2 and 3 open; 594,110 cells as placed; the top's sign-off stopped for memory after 10 checks; its timing checks alone pass, setup +9.4 ps and hold +6.6 ps; flat timing misses the 595 ps insertion at 611.5 ps and has no clock pin over 60 ps)
    * - make_signoff_6
      - both levels of commit a5f097d's RTL (overflow lane, twelve-entry write-back buffer, block_busy pacing, fixed
-       slice outline); the slice to GDS, views and sign-off; the top through detailed routing when recorded
-     - +2.2 slice (sign-off), -37.2 top (detailed route, extracted, before the ECO)
+       slice outline) to GDS, views and sign-off; the own checks; flat timing stopped for memory beside make_signoff_7
+     - +2.2 slice (sign-off), +5.6 top (sign-off)
      - 0
-     - +6.7 slice (sign-off), +2.1 top (detailed route)
+     - +6.7 slice (sign-off), +4.2 top (sign-off, FF)
      - 0 (slice and top)
-     - 0 (slice after the detailed route and every ECO round, top after the detailed route)
+     - 0 (slice and top, after the detailed route and every ECO round)
+     - top die 228,624
+     - make_signoff_6 (slice SIGNOFF OPEN, only the mutants, 25 of 30, open; top SIGNOFF OPEN, only the IR drop, 10.29% VDD
+       and 12.56% VSS, and the levels check open; 24 of 24 gate-level runs at each level; 610,017 cells as placed)
+   * - slice_clock_gates_1
+     - slice clock tree stage on the placement of commit 49460c6, clock gates where placed and moved to their registers
+     - +6.1 (gates moved)
+     - 0
+     - +7.9 (gates moved)
      - 
-     - make_signoff_6 (slice SIGNOFF FAIL on mutants, 25 of 30, now pending, and on the gate-level workload's pending row,
-       which nothing fails under any more; every gate-level run passes; top 49,537 cells after synthesis, +41.3 ps at
-       placement, +5.5 ps after the clock tree)
+     - 
+     - 
+     - slice_clock_gates_1 (latest register after padding 417.0 ps where placed, 363.5 ps with 40 gates moved)
+   * - make_signoff_7
+     - both levels of commit 49460c6's RTL with the clock gates moved and 15% of the slice's tracks kept back; four
+       starts; the slice in its ECO when recorded
+     - +6.1 slice (clock tree), +0.3 slice (global route)
+     - 0
+     - +8.0 slice (global route)
+     - 0 slice (15% kept back); 446 with a quarter (start 2)
+     - 1 slice after 53 of 64 iterations
+     - 
+     - make_signoff_7 (the slice's route failed GRT-0116 in the south-west corner beside the request pins with the platform's
+       quarter kept back)
