@@ -25,11 +25,13 @@ check_placement
 global_connect
 
 # Route globally, supplies aside
-# Every routing layer keeps a quarter of its tracks back for the detailed router, as the platform does,
-# unless flow/LEVEL/route_settings.tcl sets routing_layer_adjustment.
+# Every routing layer keeps a quarter of its tracks back for the detailed router, as the platform does, and
+# the detailed router runs up to 64 iterations, unless flow/LEVEL/route_settings.tcl sets
+# routing_layer_adjustment or route_end_iteration.
 flow_step "Global routing"
 flow_read_sdc func
 set routing_layer_adjustment 0.25
+set route_end_iteration 64
 if {[file exists flow/$level/route_settings.tcl]} {
   source flow/$level/route_settings.tcl
 }
@@ -74,7 +76,7 @@ flow_write_stage 5_route_global
 
 # Route in detail on the layers that set_routing_layers gave
 flow_step "Detailed routing"
-detailed_route -output_drc $build_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $build_dir/5_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
 # Check antennas by the technology's rules
 flow_step "Checking antennas"
