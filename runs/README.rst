@@ -626,13 +626,13 @@ of global routing and the DRC count that of the detailed router.
      - 
      - slice_clock_gates_1 (latest register after padding 417.0 ps where placed, 363.5 ps with 40 gates moved)
    * - make_signoff_7
-     - both levels of commit 49460c6's RTL with the clock gates moved and 15% of the slice's tracks kept back; four
-       starts; the slice in its ECO when recorded
+     - both levels of commit 49460c6's RTL with the clock gates moved and 15% of the slice's tracks kept back; five
+       starts; the slice's detailed route of the fifth running when recorded
      - +6.1 slice (clock tree), +0.3 slice (global route)
      - 0
      - +8.0 slice (global route)
      - 0 slice (15% kept back); 446 with a quarter (start 2)
-     - 1 slice after 53 of 64 iterations
+     - 1 slice from the 29th iteration to the 53rd (start 4)
      - 
      - make_signoff_7 (the slice's route failed GRT-0116 in the south-west corner beside the request pins with the platform's
        quarter kept back)

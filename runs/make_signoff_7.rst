@@ -40,6 +40,12 @@ had not changed.
        0.92 stayed below its target), so the placement was the same as in
        start 2
    * - 4 (commit 57a10d7)
+     - The slice's detailed route, down to one M3 spacing violation by its
+       29th iteration and still at one in its 53rd, whose stubborn-tile
+       pass ran for more than 35 minutes without finishing
+     - The router stood still on one violation that the ECO's retry can
+       take over
+   * - 5 (commit fa0f28e)
      - See below
      - 
 
@@ -52,9 +58,38 @@ Global routing alone, on the clock tree database of start 2:
    adjustment 0.15: 0 overflows, 633,414 um
 
 The slice now keeps 15% of the tracks back in global routing
-(flow/iac_slice/route_settings.tcl), as the top does for its pin edge.
+(flow/iac_slice/route_settings.tcl), as the top does for its pin edge, and
+its detailed route ends after 40 iterations. The ECO stage routes again
+with the wires of every net named in a violation taken off.
 
 Slice
 -----
 
-The figures of start 4 follow when the stages end.
+Starts 4 and 5 share the stages up to the clock tree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+   * - Clock tree (40 clock gates moved, 190 padding buffers)
+     - +6.1
+     - +7.9
+   * - Global route (0 overflow, 633,414 um)
+     - +0.3
+     - +8.0
+   * - Detailed route of start 4
+     - one M3 spacing violation from the 29th iteration on
+     - 
+
+.. code-block:: text
+
+   Clock arrivals at the sinks after padding: 312.5 to 363.5 ps (51.0 ps)
+   [INFO DRT-0199]   Number of violations = 1.
+   Viol/Layer          M3
+   Metal Spacing        1
+
+The detailed route of start 5, the ECO, the top and every sign-off step were
+still to run when this was written.
