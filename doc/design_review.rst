@@ -253,14 +253,18 @@ purpose. When the bench's run list changes, correct that column here.
      - The floorplan counts the lane, and the lanes take 64% of the tracks.
      - top floorplan of make_signoff_6
    * - S12
-     - A slice's working set held in one bank, on dirty texels, needs about
-       1.25 accesses per cycle of one single-port bank at one operation per
-       cycle.
+     - A slice's working set of dirty texels held more in one bank than in
+       the other needs more than one access per cycle of that single-port
+       bank at one operation per cycle: each window miss reads its texel
+       and writes a dirty victim back into the same bank.
      - low
-     - None in the RTL. Texels are split over the banks by an address bit,
-       and the rate assumes working sets spread over both, as random
-       addresses are. Listed as a weakness.
-     - none
+     - None in the RTL. The interface states the rate of 4 requests per
+       cycle on cached texels for the same number of a slice's texels in
+       each data bank (address bit 3), used equally often; with 60 of 96 in
+       one bank the rate is 3,976 to 4,000, with 80 3,192 to 3,332 and with
+       all 96 2,730 to 2,868 requests per 1,000 cycles. LOADs on clean
+       texels reach 4,000 with any split. Listed as a weakness.
+     - run bank_split_1 (probe copy of the bench)
 
 One point raised in the first review was not a fault. The count of nine
 cycles of load hit latency seemed to leave out the slice's own response

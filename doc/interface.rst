@@ -372,7 +372,8 @@ response port ready.
    * - Spread requests
      - Spread traffic on texels held in the match windows, and equally on
        texels held in the texel caches with a working set larger than the
-       windows
+       windows, with the same number of texels in each data bank of a slice
+       (address bit 3), used equally often
      - 4 requests per cycle, sustained
    * - Same-texel operations
      - Consecutive operations on one texel held in the block
@@ -380,6 +381,11 @@ response port ready.
    * - Load hit latency
      - A LOAD on a texel held in the match window, with no other traffic
      - At most 10 cycles
+
+A working set of dirty texels, or one that atomics make dirty, that lies
+more in one bank of a slice gets less, down to about 2,700 requests per
+1,000 cycles when it lies in one bank (run bank_split_1). LOADs on clean
+texels reach 4 requests per cycle with any split.
 
 The load hit latency counts rising edges of ``clk_core`` from the edge at
 which the request transfers (edge 0) to the first edge at which
