@@ -54,7 +54,7 @@ $(2)_synth_inputs := $(3) $$($(2)_rtl) $$($(2)_setup) flow/lib/synth.tcl flow/li
 $(2)_floorplan_inputs := build/$(2)/1_synth.v $$($(2)_setup) flow/$(2)/floorplan.tcl flow/lib/floorplan.tcl \
   $(flow_lib) $$($(2)_sdc) $$($(2)_floorplan_extra)
 $(2)_place_inputs := build/$(2)/2_floorplan.odb $$($(2)_setup) flow/lib/place.tcl $(flow_lib) $$($(2)_sdc) \
-  $$(wildcard flow/$(2)/clock_layers.tcl) $$($(2)_place_extra)
+  $$(wildcard flow/$(2)/clock_layers.tcl flow/$(2)/place_screens.tcl) $$($(2)_place_extra)
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place
 

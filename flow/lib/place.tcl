@@ -34,7 +34,25 @@ flow_step "Global placement"
 if {![info exists place_options]} {
   set place_options {}
 }
+
+# Screen crowded areas for global placement only
+# A level's place_screens.tcl may create partial blockages (create_blockage -max_density), which global
+# placement counts as partly filled. They are taken off before legalization, whose checks read such a
+# blockage as a hard one: with a screen left in, detailed placement failed with 73 cells out of rows.
+if {[file exists flow/$level/place_screens.tcl]} {
+  source flow/$level/place_screens.tcl
+}
 global_placement -timing_driven {*}$place_options -density $place_density
+set screens 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+    incr screens
+  }
+}
+if {$screens > 0} {
+  puts "Placement: $screens placement screens taken off after global placement"
+}
 
 # Buffer the ports and repair slew, capacitance and fanout
 flow_step "Repairing design rules"
