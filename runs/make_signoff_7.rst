@@ -14,7 +14,7 @@ The top sign-off of make_signoff_6 ran beside it at low priority.
 Starts
 ------
 
-The run was started four times. Each restart kept the stages whose inputs
+The run was started seven times. Each restart kept the stages whose inputs
 had not changed.
 
 .. list-table::
@@ -46,6 +46,14 @@ had not changed.
      - The router stood still on one violation that the ECO's retry can
        take over
    * - 5 (commit fa0f28e)
+     - The slice's detailed route, in its second iteration
+     - The session ended, and the run with it
+   * - 6 (commit cf00384)
+     - The slice's first ECO round, in the 14th iteration of its detailed
+       route's retry, at 1,335 violations
+     - The hold buffers of the ECO all stood in the south-west corner,
+       whose square of 20 by 20 um was already 76% full (see below)
+   * - 7 (commit a7525e9)
      - See below
      - 
 
@@ -91,5 +99,69 @@ Starts 4 and 5 share the stages up to the clock tree.
    Viol/Layer          M3
    Metal Spacing        1
 
-The detailed route of start 5, the ECO, the top and every sign-off step were
-still to run when this was written.
+Start 6: detailed route and first ECO round
+-------------------------------------------
+
+The detailed route of start 6 (2,858 s with global routing) ended after its
+40 iterations with one violation, a metal spacing on M3 between VDD and a
+signal net at (8.553, 5.146) um, inside the south-west corner.
+
+.. code-block:: text
+
+   ECO round 1 before: setup 8.1 ps, hold 2.4 ps, 28 slew violations, 2 clock drivers over 60 ps
+   Clock slew: 1 drivers sized up, 2 split, 0 drivers still over 60 ps
+   [INFO RSZ-0046] Found 195 endpoints with hold violations.   (scan_en free, worst -9.5 ps with the 3 ps margin)
+   [INFO RSZ-0032] Inserted 76 hold buffers.
+   ECO: 78 new cells, 152 nets to route again
+   [ERROR DRT-1231] Pin u_input.g_entry\[7\].payload\[149\]_reg/SI does not have access point
+   retry 1: 9,877 violations after iteration 0, 1,742 after 10, 1,335 after 14, about 5 minutes an iteration
+
+The worst hold path after the clock split ran from ``u_input.incoming[24]_reg``
+(clocked at 163.4 ps at FF through the port registers' tree and the new
+clone) to ``u_input.g_entry[7].payload[24]_reg`` (207.9 ps, behind its entry's
+clock gate). 69 of the 76 hold buffers stood within 23 um of the south-west
+corner (16 within 11 um), and so did the first of the two clock clones, at
+(15.2, 12.7) um.
+
+Cell area by stage in that corner (cells whose centre lies in the window):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Window (um)
+     - Global placement
+     - After the detailed route
+     - Global placement with the screen
+   * - 0 to 10 by 0 to 10
+     - 32.4 um2 (32%)
+     - 85.3 um2 (85%)
+     - 18.8 um2 (19%)
+   * - 0 to 20 by 0 to 20
+     - 210.9 um2 (53%)
+     - 302.1 um2 (76%)
+     - 68.9 um2 (17%)
+   * - 20 to 40 by 0 to 20
+     - 263.6 um2 (66%)
+     - 303.2 um2 (76%)
+     - 265.5 um2 (66%)
+   * - 0 to 20 by 20 to 40
+     - 184.0 um2 (46%)
+     - 193.3 um2 (48%)
+     - 228.9 um2 (57%)
+
+In the 20 by 20 um square after the clock tree stage stood 1,011 hold
+buffers (73.7 um2), nearly all in chains of four or five between a request
+pin and its input buffer, and 377 of the input register's flip-flops. The
+slice of make_signoff_6 had 1,041 such hold buffers there and 325 of those
+flip-flops. The corner was therefore full before the ECO, and the router had
+no room for the ECO's buffers.
+
+Start 7 takes a placement screen (flow/iac_slice/place_screens.tcl): global
+placement counts the square as 60% filled, and the screen is taken off
+before legalization, which read it as a hard blockage (73 cells out of rows
+in a trial). Global placement alone on the floorplan of start 6 then gave the
+figures of the last column, with setup at -3.0 ps before the clock tree
+(+5.6 ps without the screen), on a path away from the corner.
+
+The stages of start 7 were still to run when this was written.
