@@ -88,7 +88,8 @@ $(2)_cts_inputs := build/$(2)/3_place.odb $$($(2)_setup) flow/lib/cts.tcl flow/l
   $$($(2)_sdc) $$(wildcard flow/$(2)/clock_layers.tcl)
 $(2)_route_inputs := build/$(2)/4_cts.odb $$($(2)_setup) flow/lib/route.tcl $(flow_lib) $$($(2)_sdc) \
   $$(wildcard flow/$(2)/clock_layers.tcl flow/$(2)/route_settings.tcl)
-$(2)_eco_inputs := build/$(2)/5_route.odb $$($(2)_setup) flow/lib/eco.tcl flow/lib/eco_rounds.sh flow/lib/eco_route.tcl flow/lib/clock_slew.tcl $(flow_lib) $$($(2)_sdc)
+$(2)_eco_inputs := build/$(2)/5_route.odb $$($(2)_setup) flow/lib/eco.tcl flow/lib/eco_rounds.sh flow/lib/eco_route.tcl flow/lib/clock_slew.tcl $(flow_lib) $$($(2)_sdc) \
+  $$(wildcard flow/$(2)/eco_settings.tcl flow/$(2)/eco_clock.tcl)
 $(2)_final_inputs := build/$(2)/5_eco.odb $$($(2)_setup) flow/lib/final.tcl $(flow_lib) $$($(2)_sdc)
 
 .PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final
