@@ -14,7 +14,7 @@ The top sign-off of make_signoff_6 ran beside it at low priority.
 Starts
 ------
 
-The run was started seven times. Each restart kept the stages whose inputs
+The run was started eight times. Each restart kept the stages whose inputs
 had not changed.
 
 .. list-table::
@@ -54,6 +54,11 @@ had not changed.
      - The hold buffers of the ECO all stood in the south-west corner,
        whose square of 20 by 20 um was already 76% full (see below)
    * - 7 (commit a7525e9)
+     - The slice's views, after three ECO rounds that left hold at -12.6 ps
+       at FF
+     - Each round split a clock driver and left hold misses behind it
+       (see below)
+   * - 8 (commit 38ab069)
      - See below
      - 
 
@@ -164,4 +169,59 @@ in a trial). Global placement alone on the floorplan of start 6 then gave the
 figures of the last column, with setup at -3.0 ps before the clock tree
 (+5.6 ps without the screen), on a path away from the corner.
 
-The stages of start 7 were still to run when this was written.
+Start 7: the slice with the placement screen
+--------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+   * - Placement (192 s)
+     - -3.0
+     - +14.1
+   * - Clock tree (781 s; 51 clock gates moved, 340 padding buffers)
+     - +5.7
+     - +7.2
+   * - Global route (0 overflow, 630,626 um)
+     - -1.6
+     - +7.9
+   * - Detailed route (1,634 s with global routing): 0 violations after
+       22 iterations
+     - -28.0 (extracted, ECO round 1 before)
+     - +1.1 (FF)
+   * - ECO round 1: 2 clock drivers split, 12 hold buffers, 3 slew buffers
+     - +4.2
+     - -15.9 (FF)
+   * - ECO round 2: 1 clock driver split, 5 hold buffers, one DRT-1231
+       retry
+     - +4.2
+     - -8.6 (FF)
+   * - ECO round 3: 1 clock driver split, 7 hold buffers
+     - +4.2
+     - -12.6 (FF)
+
+The corner's square of 20 by 20 um held 150.6 um2 (38%) after the clock tree
+stage, against 76% in start 6. The detailed route ran 22 iterations against
+40, in 1,634 s against 2,858 s, and ended clean.
+
+The clock tree came out later than in start 4: arrivals of 290.3 to 402.5 ps
+before padding and 371.5 to 414.7 ps after it (target 388.5 ps), against
+256.8 to 356.7 and 312.5 to 363.5 ps. The latest register,
+``u_writeback.g_entry[7].stored[148]_reg``, sits behind two padding buffers
+and the root's two balancing buffers. The cause of the later tree was not
+found in this run.
+
+Every round's hold misses after its route lay on the scan inputs of the L2
+request registers (``l2_req_data[64]_reg/SI`` at -12.6 ps after round 3). A
+round splits a clock driver over 60 ps that is already at its family's
+largest size and then repairs hold on the new clock nets, which have no
+extracted wires. In rounds 1 and 3 the round's own extraction after the
+route read 19.2 and 15.9 ps less hold than its repair had reached (+3.3 ps). Each of the three rounds left one clock driver
+over the limit for the next, and none after the third. Start 8 gives the
+slice a fourth round (flow/iac_slice/eco_settings.tcl), which repairs on
+extracted wires alone.
+
+The stages of start 8 were still to run when this was written.
