@@ -59,7 +59,8 @@ had not changed.
      - Each round split a clock driver and left hold misses behind it
        (see below)
    * - 8 (commit 38ab069)
-     - See below
+     - The slice's views and sign-off; the top's detailed route at the
+       end of the session
      - 
 
 Global routing alone, on the clock tree database of start 2:
@@ -224,4 +225,62 @@ over the limit for the next, and none after the third. Start 8 gives the
 slice a fourth round (flow/iac_slice/eco_settings.tcl), which repairs on
 extracted wires alone.
 
-The stages of start 8 were still to run when this was written.
+Start 8: the fourth ECO round, the slice's sign-off and the top
+----------------------------------------------------------------
+
+The slice's ECO replayed the first three rounds of start 7 exactly and ran a
+fourth (2,932 s in all), whose repair found 3 hold endpoints and inserted 5
+hold buffers on 10 nets:
+
+.. code-block:: text
+
+   ECO round 4 after: setup 4.2 ps, hold 3.3 ps, 0 slew violations, 0 clock drivers and 0 port-driven clock pins over 60 ps (before 4.2, -12.6, 0 and 0)
+
+The final stage took 157 s; the slice has 65,635 cells as placed.
+
+The slice's sign-off (``signoff run -j 3``, beside the top's flow) passed
+every check except the mutants' pending row, since the mutants now all
+fail: 30 of 30 caught (100%, at least 85) and 18 of 20 control mutants
+(90%, at least 70; one more proved equivalent). The two control survivors
+are ``'!entry_queued' stuck at 1`` in the logic of ``go_hit_buffer``
+(iac_slice line 407) and ``'fill_set == capture_set' stuck at 1`` in the
+logic of ``u_cache.capture_stale`` (iac_texel_cache line 374). Its figures:
+
+.. code-block:: text
+
+   setup  +4.2 ps at SS (func), +195.6 at TT, +248.4 at FF
+   hold   +15.4 ps at SS, +12.8 at TT, +6.7 at FF (func and shift alike)
+   clock_latency_ns 0.358, clock_skew_ns 0.066, port_skew_ns 0.045
+   power 33.6 mW (SRAMs 18.8 mW), IR drop 0.625% (4.4 mV)
+   cells 52,464 after synthesis, 65,636 as placed, wire 508,551 um
+
+The pending row ``iac_slice:mutants:all`` was then removed (commit 47d5e10)
+and the slice's sign-off run again with ``--record``.
+
+The top's stages so far:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+   * - Placement (257 s), 91,054 cells
+     - +12.9
+     - +8.9
+   * - Clock tree (800 s); slice registers taken at 356 ps behind the
+       slice pin (315 to 397 ps)
+     - +9.9
+     - +7.7
+   * - Global route (878 s), 0 overflow, 1,709,933 um
+     - -39.2
+     - +8.0
+
+The worst path after the repair on the global routes runs from the input
+``shd_rsp0_ready`` (470 ps of external delay after a reference clocked at
+626.7 ps) through 21 cells, most of them wire and placement buffers, to the
+enable of ``g_shader_port[0].u_port.u_out_gate.u_icg``, whose clock pin sees
+the clock at 429.0 ps. Two more clock-gate enables missed by 0.5 and 0.35
+ps. In make_signoff_6 the top read -3.3 ps at this stage. The top's ECO of
+up to four rounds repairs setup to 10 ps.
