@@ -626,13 +626,13 @@ of global routing and the DRC count that of the detailed router.
      - 
      - slice_clock_gates_1 (latest register after padding 417.0 ps where placed, 363.5 ps with 40 gates moved)
    * - make_signoff_7
-     - both levels of commit 49460c6's RTL with the clock gates moved and 15% of the slice's tracks kept back; five
-       starts; the slice's detailed route of the fifth running when recorded
-     - +6.1 slice (clock tree), +0.3 slice (global route)
-     - 0
-     - +8.0 slice (global route)
-     - 0 slice (15% kept back); 446 with a quarter (start 2)
-     - 1 slice from the 29th iteration to the 53rd (start 4)
+     - both levels of commit 49460c6's RTL with the clock gates moved, 15% of the slice's tracks kept back, the slice's
+       placement screen and a fourth slice ECO round; eight starts; the top's detailed route running when recorded
+     - +4.2 slice (sign-off); -39.2 top (global route)
+     - 0 slice; -0.04 top (global route)
+     - +6.7 slice (sign-off, FF); +8.0 top (global route)
+     - 0 slice and top (15% kept back); 446 slice with a quarter (start 2)
+     - 0 slice (detailed route of start 7 after 22 iterations, and every ECO round)
      - 
-     - make_signoff_7 (the slice's route failed GRT-0116 in the south-west corner beside the request pins with the platform's
-       quarter kept back)
+     - make_signoff_7 (slice sign-off: every check passes, 30 of 30 mutants; the slice's corner at 76% after the clock tree
+       without the screen, 38% with it)
