@@ -256,7 +256,7 @@ logic of ``u_cache.capture_stale`` (iac_texel_cache line 374). Its figures:
 
 The pending row ``iac_slice:mutants:all`` was then removed (commit 47d5e10)
 and the slice's sign-off run again with ``--record`` (``signoff run -j 3
---record``, 2,335 s for the mutants): ``SIGNOFF PASS iac_slice: 28 passed;
+--record``): ``SIGNOFF PASS iac_slice: 28 passed;
 not applicable: frozen, antenna, rebuilt, levels, faults, record``, with the
 same figures and 24 of 24 gate-level runs, lines and branches covered at
 99.57% and 99.50%, and the worst data slew at 89.5 ps against 90. Its
