@@ -103,6 +103,7 @@ build/$(2)/stamps/cts.sha256: $$($(2)_cts_inputs) flow-force
 build/$(2)/stamps/route.sha256: $$($(2)_route_inputs) flow-force
 	$$(call flow_stamp,$$@,$$($(2)_route_inputs))
 build/$(2)/stamps/eco.sha256: $$($(2)_eco_inputs) flow-force
+	@if [ -f build/$(2)/5_eco.running ]; then echo "flow: $(2) 5_eco was stopped before its last round, it runs again"; rm -f $$@; fi
 	$$(call flow_stamp,$$@,$$($(2)_eco_inputs))
 build/$(2)/stamps/final.sha256: $$($(2)_final_inputs) flow-force
 	$$(call flow_stamp,$$@,$$($(2)_final_inputs))
@@ -111,8 +112,12 @@ build/$(2)/4_cts.odb: build/$(2)/stamps/cts.sha256
 	$$(call flow_run,$(2),4_cts,$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/cts.tcl)
 build/$(2)/5_route.odb: build/$(2)/stamps/route.sha256
 	$$(call flow_run,$(2),5_route,$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/route.tcl)
+# Each ECO round writes 5_eco.odb, so a marker stands while the rounds run: a make run stopped in a later
+# round leaves it, and the next one starts the ECO again instead of taking an earlier round's database.
 build/$(2)/5_eco.odb: build/$(2)/stamps/eco.sha256
+	@mkdir -p build/$(2) && touch build/$(2)/5_eco.running
 	$$(call flow_run,$(2),5_eco,env OPENROAD=$(OPENROAD) flow/lib/eco_rounds.sh)
+	@rm -f build/$(2)/5_eco.running
 build/$(2)/6_final.odb build/$(2)/6_final.gds &: build/$(2)/stamps/final.sha256
 	$$(call flow_run,$(2),6_final,$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/final.tcl)
 endef

@@ -134,5 +134,93 @@ proc eco_clock_balance {} {
   }
   puts [format "ECO clock: %d of %d register groups moved, %d delay buffers added and %d taken out; groups predicted from %.1f to %.1f ps" \
     $moved_groups [dict size $groups] $added $removed $earliest $latest]
+  incr added [eco_clock_gate_enables $gain]
   return [expr {$added + $removed}]
+}
+
+# Return the registers behind a clock gate, through the buffers of its branch
+proc eco_clock_gate_registers {inst} {
+  set registers {}
+  set outputs [list [$inst findITerm GCLK]]
+  while {[llength $outputs] > 0} {
+    set next {}
+    foreach output $outputs {
+      if {[$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach iterm [[$output getNet] getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        if {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend next [[$iterm getInst] findITerm Y]
+        } else {
+          lappend registers [[$iterm getInst] getName]
+        }
+      }
+    }
+    set outputs $next
+  }
+  return [lsort -unique $registers]
+}
+
+# Clock gates whose enable misses setup
+# A clock gate of the top stands at the head of its registers' branch, about 100 ps before them, while the
+# port budgets count from the mean arrival at the registers. In make_signoff_7, after the first ECO round,
+# the enable of shader port 0's output gate, reached from the input shd_rsp0_ready through the response
+# crossbar in the channel and back, missed setup by 35.5 ps at SS with no repair of sizing left, and the
+# gates of ports 1 and 2 stood at 9.9 and 8.7 ps. A gate whose enable misses the setup margin takes the same
+# cell in super-low Vt, whose setup time at SS is about 36 ps against the regular cell's 58 (the same
+# footprint and function; the RTL names the regular one). A gate still short takes whole delay buffers in
+# front of its clock pin, for the margin and half a buffer more, since the new wires are not in the
+# extraction; its registers move later by as much. That stops short of the setup slack of the paths that
+# the registers launch, less the margin; at shader port 0 those are its outputs, with 329 ps or more to spare.
+# Hold into the registers is repaired after this. Returns the number of delay buffers added.
+proc eco_clock_gate_enables {gain} {
+  global setup_margin
+  set block [ord::get_db_block]
+  set added 0
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates [$inst getName]
+    }
+  }
+  foreach name $gates {
+    set enable [get_pins -quiet $name/ENA]
+    if {$enable eq ""} {
+      flow_fail "no enable pin $name/ENA"
+    }
+    set before [get_property $enable slack_max]
+    if {$before eq "INF" || $before >= $setup_margin} {
+      continue
+    }
+    set cell [get_cells $name]
+    set master [get_property $cell ref_name]
+    if {[regsub {_R$} $master _SL faster]} {
+      replace_cell $cell $faster
+    }
+    set swapped [get_property $enable slack_max]
+    set count 0
+    if {$swapped < $setup_margin} {
+      set launch 1e9
+      foreach register [eco_clock_gate_registers [$block findInst $name]] {
+        foreach pin [get_pins -quiet -of_objects [get_cells $register] -filter "direction == output"] {
+          set slack [get_property $pin slack_max]
+          if {$slack ne "INF"} {
+            set launch [expr {min($launch, $slack)}]
+          }
+        }
+      }
+      set count [expr {int(ceil(($setup_margin + $gain / 2.0 - $swapped) / $gain))}]
+      set count [expr {max(0, min($count, int(floor(($launch - $setup_margin) / $gain))))}]
+      if {$count > 0} {
+        clock_delay [list [[$block findInst $name] findITerm CLK]] $count
+        incr added $count
+      }
+    }
+    puts [format "ECO clock: gate %s, enable %.1f ps, %.1f ps as %s, %d delay buffers, %.1f ps after" \
+      $name $before $swapped [get_property $cell ref_name] $count [get_property $enable slack_max]]
+  }
+  return $added
 }
