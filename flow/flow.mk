@@ -114,6 +114,7 @@ build/$(2)/5_route.odb: build/$(2)/stamps/route.sha256
 	$$(call flow_run,$(2),5_route,$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/route.tcl)
 # Each ECO round writes 5_eco.odb, so a marker stands while the rounds run: a make run stopped in a later
 # round leaves it, and the next one starts the ECO again instead of taking an earlier round's database.
+# The top's own rules do the same.
 build/$(2)/5_eco.odb: build/$(2)/stamps/eco.sha256
 	@mkdir -p build/$(2) && touch build/$(2)/5_eco.running
 	$$(call flow_run,$(2),5_eco,env OPENROAD=$(OPENROAD) flow/lib/eco_rounds.sh)

@@ -44,6 +44,7 @@ build/iac_top/stamps/route.sha256: $(iac_top_route_inputs) flow-force
 build/iac_top/stamps/detail_route.sha256: $(iac_top_detail_route_inputs) flow-force
 	$(call flow_stamp,$@,$(iac_top_detail_route_inputs))
 build/iac_top/stamps/eco.sha256: $(iac_top_eco_inputs) flow-force
+	@if [ -f build/iac_top/5_eco.running ]; then echo "flow: iac_top 5_eco was stopped before its last round, it runs again"; rm -f $@; fi
 	$(call flow_stamp,$@,$(iac_top_eco_inputs))
 build/iac_top/stamps/final.sha256: $(iac_top_final_inputs) flow-force
 	$(call flow_stamp,$@,$(iac_top_final_inputs))
@@ -55,7 +56,9 @@ build/iac_top/5_route_global.odb: build/iac_top/stamps/route.sha256
 build/iac_top/5_route.odb: build/iac_top/stamps/detail_route.sha256
 	$(call flow_run,iac_top,5_route,$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/iac_top/detail_route.tcl)
 build/iac_top/5_eco.odb: build/iac_top/stamps/eco.sha256
+	@mkdir -p build/iac_top && touch build/iac_top/5_eco.running
 	$(call flow_run,iac_top,5_eco,env OPENROAD=$(OPENROAD) flow/lib/eco_rounds.sh)
+	@rm -f build/iac_top/5_eco.running
 build/iac_top/6_final.odb build/iac_top/6_final.gds &: build/iac_top/stamps/final.sha256
 	$(call flow_run,iac_top,6_final,$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/iac_top/final.tcl)
 
