@@ -1035,6 +1035,16 @@ its nearer loads and hands the others to a new buffer. At the top's tree
 stage, drivers are only resized, because the placement estimate takes the
 upper tree levels as M5, which route on M6 and M7.
 
+A clock gate of the top stands at the head of its registers' branch, about
+100 ps ahead of them, while a port budget counts from the registers' mean
+arrival, so an enable that a port drives through the channel has less time
+than a register behind the same port. In the first ECO round, after the
+clock balance, a top clock gate whose enable misses the setup margin takes
+the same cell in super-low Vt (setup time about 36 ps at SS against 58 ps),
+and one still short takes whole delay buffers in front of its clock pin,
+which moves its registers later by as much, within the setup slack of the
+paths that they launch. Hold into them is repaired after that.
+
 The clock-layer and transition set-up scripts are separate files, which the
 SoC team reuses (see the *Image-atomic coalescer integration notes*).
 

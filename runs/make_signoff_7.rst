@@ -14,7 +14,7 @@ The top sign-off of make_signoff_6 ran beside it at low priority.
 Starts
 ------
 
-The run was started eight times. Each restart kept the stages whose inputs
+The run was started ten times. Each restart kept the stages whose inputs
 had not changed.
 
 .. list-table::
@@ -59,8 +59,15 @@ had not changed.
      - Each round split a clock driver and left hold misses behind it
        (see below)
    * - 8 (commit 38ab069)
-     - The slice's views and sign-off; the top's detailed route at the
+     - The slice's views and sign-off; the top's second ECO round at the
        end of the session
+     - The session ended, and the run with it
+   * - 9 (commit 054b924)
+     - The top's views, from the database of the first ECO round
+     - The ECO's first round writes 5_eco.odb, which the next make run
+       took for the ECO's result; its setup was -35.5 ps (see below)
+   * - 10 (commit 8ce7b9a)
+     - 
      - 
 
 Global routing alone, on the clock tree database of start 2:
@@ -289,3 +296,100 @@ enable of ``g_shader_port[0].u_port.u_out_gate.u_icg``, whose clock pin sees
 the clock at 429.0 ps. Two more clock-gate enables missed by 0.5 and 0.35
 ps. In make_signoff_6 the top read -3.3 ps at this stage. The top's ECO of
 up to four rounds repairs setup to 10 ps.
+
+Start 8 went on with the top's detailed route (1,875 s, 0 violations) and
+its first ECO round, which balanced the clock, stopped once on DRT-1231 at
+``u_response_xbar.g_slice_tap[1].u_slots.entry_data[158]_reg/SE`` and routed
+again with that net's wires taken off:
+
+.. code-block:: text
+
+   ECO round 1 before: setup -35.3 ps, hold -0.8 ps, 27 slew violations, 2 clock drivers and 0 port-driven clock pins over 60 ps
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   ECO round 1 after: setup -35.5 ps, hold -2.1 ps, 0 slew violations, 1 clock drivers and 0 port-driven clock pins over 60 ps (before -35.3, -0.8, 27 and 2)
+
+The session ended in the second round's detailed route.
+
+Start 9: the first round's database taken for the ECO's result
+---------------------------------------------------------------
+
+Each ECO round writes 5_eco.odb, and the next make run found it newer than
+the ECO's input digest, so it ran the final stage and the top's views on
+the first round's database. Start 9 was stopped there, before the top's
+sign-off. Since commit 8ce7b9a a marker stands while the rounds run, and a
+make run that finds it starts the ECO again.
+
+The enable path on that database, read in a timing session of its own
+(both corners, its extracted wires):
+
+.. code-block:: text
+
+   shd_rsp0_ready: 470 ps of external delay after the reference at 632.5 ps
+     -> 6 gates and 13 buffers (464 ps) -> g_shader_port[0].u_port.u_out_gate.u_icg/ENA at 1,567.0 ps
+   clock at the gate's CLK: 444.0 ps early (SS), 521.9 ps late; setup time of ICGx2_ASAP7_75t_R 53.5 ps
+   slack -35.5 ps
+   the gate's 138 registers: clock at 622.1 to 626.5 ps; paths that they launch: 433.0 ps or more to spare;
+   hold into them: 6.1 ps or more
+
+The port sits at (0.0, 300.4) um on the west edge and the gate at
+(42.1, 275.9) um. The path runs east along the channel between the slice
+rows to a NAND2 at (175.2, 235.4) um, which joins it to the response
+crossbar's slot state, and back to the gate; of its 464 ps, 112 ps are in
+the six gates and the rest in the buffers and their wires. The register
+path through that NAND2, from ``u_response_xbar.g_slice_tap[6].u_slots.count_q[1]_reg``,
+met setup there by 20.3 ps. The gate stands at the head of its registers'
+branch, about 100 ps ahead of them, while the port budget counts from the
+registers' mean arrival.
+
+On the same database, the same cell in super-low Vt (ICGx2_ASAP7_75t_SL,
+the same footprint) took the enable to -14.8 ps, and two delay buffers in
+front of its clock pin to +30.2 ps before routing, with hold at -19.9 ps
+until repaired. Ports 1 and 2's gates, at 9.9 and 8.7 ps, went to 30.5 and
+29.5 ps with the cell alone. The top's ECO now takes these steps in its
+first round, after the clock balance, on every gate whose enable misses the
+setup margin (flow/iac_top/eco_clock.tcl).
+
+Start 10: the top's ECO with the clock gates' step
+--------------------------------------------------
+
+The first round, after its clock balance, changed eight clock gates:
+
+.. code-block:: text
+
+   gate g_shader_port[0].u_port.u_out_gate.u_icg,       enable -37.9 ps, -17.2 ps as ICGx2_ASAP7_75t_SL, 2 delay buffers, 28.0 ps after
+   gate g_shader_port[0].u_port.u_out_skid_gate.u_icg,  enable  -7.4 ps,  13.8 ps as ICGx2_ASAP7_75t_SL, 0 delay buffers, 13.8 ps after
+   gate g_shader_port[0].u_port.u_out_spare_gate.u_icg, enable -33.2 ps, -12.9 ps as ICGx2_ASAP7_75t_SL, 2 delay buffers, 31.9 ps after
+   gate g_shader_port[1].u_port.u_out_gate.u_icg,       enable -13.4 ps,   7.1 ps as ICGx2_ASAP7_75t_SL, 1 delay buffers, 29.7 ps after
+   gate g_shader_port[1].u_port.u_out_spare_gate.u_icg, enable  -8.2 ps,  12.5 ps as ICGx2_ASAP7_75t_SL, 0 delay buffers, 12.5 ps after
+   gate g_shader_port[2].u_port.u_out_gate.u_icg,       enable  -5.3 ps,  15.6 ps as ICGx2_ASAP7_75t_SL, 0 delay buffers, 15.6 ps after
+   gate g_shader_port[2].u_port.u_out_spare_gate.u_icg, enable -27.9 ps,  -7.3 ps as ICGx2_ASAP7_75t_SL, 2 delay buffers, 37.7 ps after
+   gate g_shader_port[3].u_port.u_out_spare_gate.u_icg, enable   1.3 ps,  22.7 ps as ICGx2_ASAP7_75t_SL, 0 delay buffers, 22.7 ps after
+
+The enables read worse after the balance than before it, since the balance
+moves each register group to the target, the gates' branches with them.
+The round then inserted 185 hold buffers and repaired setup to +10.2 ps
+before its route, which stopped once on DRT-1231 at the same scan-enable
+pin as in start 8 and was routed again:
+
+.. code-block:: text
+
+   ECO round 1 after: setup -1.7 ps, hold -2.2 ps, 0 slew violations, 1 clock drivers and 0 port-driven clock pins over 60 ps (before -35.3, -0.8, 27 and 2)
+   ECO round 2 before: setup -1.7 ps, hold -2.2 ps (u_response_xbar.g_slice_tap[0].u_slots.count_q[1]_reg/D, u_request_xbar.g_lane[0].data_q[37]_reg/SI)
+
+The second round inserted 38 hold buffers and resized four cells, and
+repaired setup to +10.6 ps before its route, which stopped on DRT-1231
+twice (the same scan-enable pin, then
+``g_shader_port[1].u_port.out_skid_q[35]_reg/SE``) and was routed again
+each time. Nothing missed the constraints after it, so no third round ran:
+
+.. code-block:: text
+
+   ECO round 2 after: setup 0.4 ps, hold 0.6 ps, 0 slew violations, 0 clock drivers and 0 port-driven clock pins over 60 ps (before -1.7, -2.2, 0 and 1)
+   ECO after at the slow corner: setup 0.4 ps, hold 0.6 ps
+   ECO after at the fast corner: setup 222.3 ps, hold 3.1 ps
+   worst setup: u_response_xbar.g_slice_tap[0].u_slots.count_q[1]_reg/D, +0.42 ps
+   5_eco 3,329 s (five sessions), 6_final 370 s; 91,432 cells as placed
+
+The setup repair of both rounds ended at +10.2 and +10.6 ps on its own
+estimate, and each route took 10 to 12 ps off the worst path, which ends at
+the response crossbar's slot counter of slice 0.
