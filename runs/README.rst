@@ -627,12 +627,14 @@ of global routing and the DRC count that of the detailed router.
      - slice_clock_gates_1 (latest register after padding 417.0 ps where placed, 363.5 ps with 40 gates moved)
    * - make_signoff_7
      - both levels of commit 49460c6's RTL with the clock gates moved, 15% of the slice's tracks kept back, the slice's
-       placement screen and a fourth slice ECO round; eight starts; the top's detailed route running when recorded
-     - +4.2 slice (sign-off); -39.2 top (global route)
-     - 0 slice; -0.04 top (global route)
-     - +6.7 slice (sign-off, FF); +8.0 top (global route)
+       placement screen, a fourth slice ECO round and the top ECO's clock-gate step; ten starts; both sign-offs, the
+       own scripts, flat timing, scan shift, ir-levels and hand-off
+     - +4.2 slice (sign-off); +0.2 top (sign-off); -6.5 flat
+     - 0 slice and top; -0.02 flat
+     - +6.7 slice (sign-off, FF); +7.3 top (sign-off, FF); +15.4 flat at SS
      - 0 slice and top (15% kept back); 446 slice with a quarter (start 2)
-     - 0 slice (detailed route of start 7 after 22 iterations, and every ECO round)
-     - 
-     - make_signoff_7 (slice sign-off: every check passes, 30 of 30 mutants; the slice's corner at 76% after the clock tree
-       without the screen, 38% with it)
+     - 0 slice and top (detailed route and every ECO round)
+     - top die 228,624
+     - make_signoff_7 (slice SIGNOFF PASS, 30 of 30 mutants; top SIGNOFF OPEN, only the IR drop, 10.32% VDD and 12.51% VSS;
+       616,523 cells as placed; scan shift 40 of 40 chains at the top; flat timing misses setup by 6.5 ps and the
+       595 ps insertion at 643.7 ps)

@@ -67,7 +67,9 @@ had not changed.
      - The ECO's first round writes 5_eco.odb, which the next make run
        took for the ECO's result; its setup was -35.5 ps (see below)
    * - 10 (commit 8ce7b9a)
-     - 
+     - The top's ECO, final stage, views and sign-off; the own scripts,
+       the IR drop over the levels and the hand-off as make targets of
+       their own (see below)
      - 
 
 Global routing alone, on the clock tree database of start 2:
@@ -393,3 +395,83 @@ each time. Nothing missed the constraints after it, so no third round ran:
 The setup repair of both rounds ended at +10.2 and +10.6 ps on its own
 estimate, and each route took 10 to 12 ps off the worst path, which ends at
 the response crossbar's slot counter of slice 0.
+
+The final stage took 370 s and the views' five sessions 633 s. The
+slice's sign-off ran again beside them (make signoff runs it each time) and
+gave SIGNOFF PASS with the same figures as in start 8.
+
+The top's sign-off
+~~~~~~~~~~~~~~~~~~
+
+``signoff run -j 11 --record signoff/iac_top.toml`` (6,626 s):
+``SIGNOFF OPEN iac_top (not signed off): 28 passed; open: ir; not
+applicable: frozen, antenna, rebuilt, faults, record``. Its figures:
+
+.. code-block:: text
+
+   setup  +0.2 ps at SS (func; the ECO's own timing read +0.4), +165.9 at TT, +235.3 at FF
+   hold   +18.6 ps at SS, +14.3 at TT, +7.3 at FF (func and shift alike)
+   IR drop 10.322% on VDD (72.3 mV at wire99563), 12.511% on VSS (87.6 mV inside u_slice_0)
+   power 297.6 mW at TT, each slice counted with its own 33.6 mW
+   gate-level runs 24 of 24, bench 16 of 16, DRC 3 of 3 and LVS 7 of 7 items
+   mutants 29 of 30 (one hung counted caught, one survivor), control 19 of 20
+   levels: passed (the slice's sign-off: SIGNOFF PASS)
+   cells 49,529 after synthesis, 91,435 as placed, wire 1,532,590 um
+
+The only open check is the static IR drop, listed in signoff/pending as
+``iac_top:ir`` with the same grid and bumps as make_signoff_6 (10.292% and
+12.559% there).
+
+The steps after the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While the top's sign-off ran its single-threaded timing audits, make
+signoff was stopped after it had started the top's sign-off, which went on
+to its end, and the steps that make signoff runs after it were started as
+make targets of their own, in the same clone, so that the top's scan
+shift could run beside the sign-off: ``make scan-shift-top``,
+``make own-checks``, ``make flat-timing-slow_func``, then
+``flat-timing-slow_shift``, ``flat-timing-fast_func``,
+``flat-timing-fast_shift`` and ``scan-ports-func`` one after another,
+``make scan-shift-slice``, and after the sign-off ``make ir-levels`` and
+``make handoff``.
+
+.. code-block:: text
+
+   SCAN-SHIFT PASS: 40 chains, 40 pass, 123102 of 123102 scan flip-flops shifted, 3534 cycles, 2546 s (top with its slices)
+   SCAN-SHIFT PASS: 4 chains, 4 pass, 13112 of 13112 scan flip-flops shifted, 3534 cycles, 208 s (slice)
+   PASS check_slvt: SLVT 210 of 65636 cells in iac_slice, 0.32% (at most 25%)
+   PASS check_slvt: SLVT 3093 of 91435 cells in iac_top, 3.38% (at most 25%)
+   check_cells: pass 616523 cells as placed, +3.8% from 594000 (564300 to 623700); 32 memory macros
+   PASS check_channels: 18 channels, widest 11.664 um (at most 12 um)
+
+Flat timing (both netlists, each slice with its own SPEF):
+
+.. code-block:: text
+
+   slow func:  setup WNS -6.5 ps, 7 failing endpoints; hold +15.4 ps; 0 transitions over 90 ps; 0 clock pins over 60 ps
+   slow shift: setup +654.5 ps; hold +15.4 ps
+   FAIL check_clock_tree: clk_core 122997 sinks (32 memories), latency 558.2 to 643.7 ps, skew 85.5 ps (at most 100), insertion 643.7 ps (at most 595)
+   PASS check_clock_tree: clk_ring 137 sinks, latency 75.0 to 79.4 ps, skew 4.4 ps
+
+The seven setup misses of flat timing are the top's paths from the shader
+ports' ready inputs to the response crossbar's slot registers of slices 0
+and 2, the same paths that the top's sign-off met by 0.2 ps. Flat timing
+takes the port budgets' reference at the mean arrival over all 122,997
+sinks, 640.1 ps, and the top's sign-off over the top's registers with the
+slices as their views, 633.4 ps, so every input path reads 6.7 ps less in
+flat timing. The ECO ended its rounds once nothing missed the top's own
+timing, at +0.4 ps, which leaves no room for that difference.
+
+The clock reaches the slice pins at 208.1 to 228.9 ps (the ECO's balance)
+and the slice registers 329 to 415 ps after their pin, so the insertion
+through the hierarchy is 643.7 ps, 48.7 ps over 595 ps, against 611.5 ps in
+make_signoff_5. The slice's tree is later than in make_signoff_5 (see
+start 7); its cause is not found.
+
+The IR drop over the levels (``make ir-levels``, from both sign-off runs):
+
+.. code-block:: text
+
+   FAIL check_ir_levels: VDD slice 4.37 mV (0.625%) + top at u_slice_5 71.31 mV = 75.68 mV, 10.804% of 0.700 V (at most 3%);
+                         VSS slice 4.36 mV (0.623%) + top at u_slice_0 87.58 mV = 91.94 mV, 13.130% of 0.700 V (at most 3%)

@@ -45,16 +45,16 @@ iac_top,bench_spread_cache_requests_per_kcycle,4000
 iac_top,bench_spread_four_slices_requests_per_kcycle,4000
 iac_top,bench_spread_requests_per_kcycle,4000
 iac_top,bench_spread_window_requests_per_kcycle,4000
-iac_top,cell_area_um2,14529.5
+iac_top,cell_area_um2,14490.7
 iac_top,core_area_um2,228375
 iac_top,die_area_um2,228624
 iac_top,excepted_endpoints,583
 iac_top,exceptions,7
-iac_top,hold_slack_ns,0.004158
+iac_top,hold_slack_ns,0.007315
 iac_top,max_delays_ns,1.176
 iac_top,period_ns,1.176
-iac_top,power_mw,297.809
-iac_top,setup_slack_ns,0.005555
+iac_top,power_mw,297.589
+iac_top,setup_slack_ns,0.000235
 iac_top,synth_cells,49529
 iac_top,timed_endpoints,80791
-iac_top,wire_length_um,1.52721e+06
+iac_top,wire_length_um,1.53259e+06
