@@ -318,7 +318,7 @@ Start 9: the first round's database taken for the ECO's result
 Each ECO round writes 5_eco.odb, and the next make run found it newer than
 the ECO's input digest, so it ran the final stage and the top's views on
 the first round's database. Start 9 was stopped there, before the top's
-sign-off. Since commit 8ce7b9a a marker stands while the rounds run, and a
+sign-off. Since commits 8ce7b9a and dec7570 a marker stands while the rounds run, and a
 make run that finds it starts the ECO again.
 
 The enable path on that database, read in a timing session of its own
@@ -327,7 +327,7 @@ The enable path on that database, read in a timing session of its own
 .. code-block:: text
 
    shd_rsp0_ready: 470 ps of external delay after the reference at 632.5 ps
-     -> 6 gates and 13 buffers (464 ps) -> g_shader_port[0].u_port.u_out_gate.u_icg/ENA at 1,567.0 ps
+     -> 5 gates and 13 buffers (464 ps) -> g_shader_port[0].u_port.u_out_gate.u_icg/ENA at 1,567.0 ps
    clock at the gate's CLK: 444.0 ps early (SS), 521.9 ps late; setup time of ICGx2_ASAP7_75t_R 53.5 ps
    slack -35.5 ps
    the gate's 138 registers: clock at 622.1 to 626.5 ps; paths that they launch: 433.0 ps or more to spare;
@@ -337,7 +337,7 @@ The port sits at (0.0, 300.4) um on the west edge and the gate at
 (42.1, 275.9) um. The path runs east along the channel between the slice
 rows to a NAND2 at (175.2, 235.4) um, which joins it to the response
 crossbar's slot state, and back to the gate; of its 464 ps, 112 ps are in
-the six gates and the rest in the buffers and their wires. The register
+the five gates and the rest in the buffers and their wires. The register
 path through that NAND2, from ``u_response_xbar.g_slice_tap[6].u_slots.count_q[1]_reg``,
 met setup there by 20.3 ps. The gate stands at the head of its registers'
 branch, about 100 ps ahead of them, while the port budget counts from the
@@ -450,7 +450,11 @@ Flat timing (both netlists, each slice with its own SPEF):
 .. code-block:: text
 
    slow func:  setup WNS -6.5 ps, 7 failing endpoints; hold +15.4 ps; 0 transitions over 90 ps; 0 clock pins over 60 ps
-   slow shift: setup +654.5 ps; hold +15.4 ps
+   slow shift: setup +654.5 ps; hold +15.4 ps; fails on the clock tree alone
+   fast func:  setup +252.1 ps; hold +6.7 ps; 0 transitions over 90 ps; 0 clock pins over 60 ps (PASS)
+   fast shift: setup +905.7 ps; hold +6.7 ps; 0 transitions over 90 ps; 0 clock pins over 60 ps (PASS)
+   PASS check_scan_ports: 40 scan inputs reach only the SI pins of 40 flip-flops and 0 scan outputs, whose SE is 0 and
+        whose next state is then free of SI
    FAIL check_clock_tree: clk_core 122997 sinks (32 memories), latency 558.2 to 643.7 ps, skew 85.5 ps (at most 100), insertion 643.7 ps (at most 595)
    PASS check_clock_tree: clk_ring 137 sinks, latency 75.0 to 79.4 ps, skew 4.4 ps
 
@@ -475,3 +479,13 @@ The IR drop over the levels (``make ir-levels``, from both sign-off runs):
 
    FAIL check_ir_levels: VDD slice 4.37 mV (0.625%) + top at u_slice_5 71.31 mV = 75.68 mV, 10.804% of 0.700 V (at most 3%);
                          VSS slice 4.36 mV (0.623%) + top at u_slice_0 87.58 mV = 91.94 mV, 13.130% of 0.700 V (at most 3%)
+
+The hand-off (``make handoff``, from both sign-off runs):
+
+.. code-block:: text
+
+   handoff: PASS, 31 files in build/handoff
+   PASS handoff_readback: iac_slice and iac_top, func and shift, SS, FF and TT: within 0.5 ps of the sign-off (12 of 12)
+
+The top's setup at SS stands at +0.2 ps in its sign-off, with no margin
+left for the difference between the top's own timing and flat timing.
