@@ -264,7 +264,10 @@ purpose. When the bench's run list changes, correct that column here.
        one bank the rate is 3,976 to 4,000, with 80 3,192 to 3,332 and with
        all 96 2,730 to 2,868 requests per 1,000 cycles. LOADs on clean
        texels reach 4,000 with any split. Listed as a weakness.
-     - run bank_split_1 (probe copy of the bench)
+     - run bank_split_1 (probe copy of the bench); ``+test=eviction``
+       (ADDs at one per cycle over 64 dirty texels, all in bank 0 of one
+       slice, so that the write-back buffer fills with bank-0 lines; every
+       response checked against the reference)
 
 One point raised in the first review was not a fault. The count of nine
 cycles of load hit latency seemed to leave out the slice's own response

@@ -2917,6 +2917,36 @@ module iac_tb;
       end
     endtask
 
+    // Write-backs into the bank that every lookup reads
+    // Slice 3 cycles ADDs over 64 cached texels of bank 0 at one per cycle. Each misses the window, hits its
+    // cache line and evicts a dirty texel of another bank-0 line, whose write-back waits while a lookup reads
+    // bank 0 in every cycle. The write-back buffer fills with bank-0 lines only, so each forced write-back
+    // takes bank 0 in a cycle of its own and the lookup into bank 0 waits for the next cycle. With 64 texels a
+    // texel comes back long after its write-back has left, so no lookup meets its own line in the buffer.
+    // Every ADD's response carries the value that its lookup read from the bank, and the run's final flush
+    // compares the texels' L2 values.
+    task check_bank_writeback_stream();
+      logic [39:0] texels [64];
+      int errors_before;
+      errors_before = error_count;
+      for (int i = 0; i < 64; i++) begin
+        texels[i] = texel_address(3, TAG_BASE ^ 28'h0E1_0000, 64 + i, 0);
+      end
+      record_step("bank write-backs: ADD on 64 texels of bank 0 of slice 3, filling their cache lines");
+      for (int i = 0; i < 64; i++) begin
+        push_touch(i % 4, texels[i], OP_ADD);
+      end
+      wait_idle("bank write-backs: fills");
+      record_step("bank write-backs: 128 ADDs at one per cycle over the 64 texels, each a cache hit in bank 0 with a dirty bank-0 victim");
+      for (int k = 0; k < 128; k++) begin
+        push_touch(k % 4, texels[k % 64], OP_ADD);
+      end
+      wait_idle("bank write-backs: stream");
+      if (error_count == errors_before) begin
+        record_check("bank write-backs: every response of the stream matched the reference");
+      end
+    endtask
+
     // Evictions racing requests, back-to-back misses and shared sets
     task test_eviction();
       int slice;
@@ -3065,6 +3095,7 @@ module iac_tb;
       check_refill_after_victim();
       check_victim_in_execute();
       check_victim_waiting_for_response();
+      check_bank_writeback_stream();
 
       // Shared sets on every slice at once
       for (int round = 0; round < 2; round++) begin
