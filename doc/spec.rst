@@ -1012,11 +1012,27 @@ column's two slice pins directly, so it is planned at about 210 ps, with
 60 ps left for routing and the ECO. Repeaters on the trunk would add a stage
 of about 25 ps each, so the trunk has none. Every nearer column is delayed to
 the farthest one, and the top's registers to the slice registers (the
-latest slice pin plus the middle of the slice's own insertion range), so
-that the skew stays within 100 ps over the whole domain.
+latest slice pin plus the slice registers' mean arrival behind their pin),
+so that the skew stays within 100 ps over the whole domain.
 
-Inside the slice, the tree builder places BUFx8 to BUFx16f buffers, with at
-most 20 sinks within 40 um under each leaf buffer. The clock gates are
+The port budgets count from the mean clock arrival at the registers. The
+top's own timing, which reads the slices as timing views, takes that mean
+over the top's registers, and flat timing of both levels takes it over the
+slice registers too. The slice's views stage therefore writes its
+registers' mean arrival beside its timing view, and the top balances its
+registers to it, so that both means agree within the balance's tolerance.
+The top's ECO repairs setup to 20 ps and starts another round while setup
+is under 8 ps, which covers what the balance leaves between the two.
+
+Inside the slice, the tree builder places BUFx8 to BUFx16f buffers in
+super-low Vt, with at most 20 sinks within 40 um under each leaf buffer. The
+clock gates, which the RTL instantiates in regular Vt, are taken in super-low
+Vt before the tree is built, and so are the buffer at the slice's clock port
+and the memories' clock buffers. The latest register of run make_signoff_8's
+tree, before padding, is clocked through ten buffers and one gate. In
+super-low Vt each buffer takes about 18% less time at SS than in low Vt, and
+the gate 23 ps less than in regular Vt.
+The padding buffers stay in low Vt. The clock gates are
 clustered the same way, and the branches are balanced by padding buffers
 rather than by dummy loads. The memories hang on the register tree through
 short buffer chains. Before the tree is built, each clock gate that lies

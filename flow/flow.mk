@@ -124,13 +124,13 @@ build/$(2)/6_final.odb build/$(2)/6_final.gds &: build/$(2)/stamps/final.sha256
 endef
 
 # Hand-off views of a routed level
-# The LEF and the slow Liberty come from one session, and the fast and the typical Liberty from one each,
+# The LEF, the slow Liberty and the registers' mean clock arrival come from one session, and the fast and the typical Liberty from one each,
 # since with several corners loaded the fast view took the slow clock-to-output. Each mode's constraints
 # are written from a session of their own too.
 define flow_views
 $(2)_views_inputs := build/$(2)/6_final.odb build/$(2)/6_final.spef $$($(2)_setup) flow/lib/abstract.tcl \
   flow/lib/sdc_view.tcl $(flow_lib) $$($(2)_sdc) $$(wildcard flow/$(2)/views.tcl)
-$(2)_views := build/$(2)/$(2).lef build/$(2)/$(2)_ss.lib build/$(2)/$(2)_ff.lib build/$(2)/$(2)_tt.lib \
+$(2)_views := build/$(2)/$(2).lef build/$(2)/$(2)_ss.lib build/$(2)/$(2)_clock.txt build/$(2)/$(2)_ff.lib build/$(2)/$(2)_tt.lib \
   build/$(2)/$(2)_func.sdc build/$(2)/$(2)_shift.sdc
 
 .PHONY: $(1)-views
@@ -141,7 +141,7 @@ build/$(2)/6_final.spef: build/$(2)/6_final.odb
 build/$(2)/stamps/views.sha256: $$($(2)_views_inputs) flow-force
 	$$(call flow_stamp,$$@,$$($(2)_views_inputs))
 
-build/$(2)/$(2).lef build/$(2)/$(2)_ss.lib &: build/$(2)/stamps/views.sha256
+build/$(2)/$(2).lef build/$(2)/$(2)_ss.lib build/$(2)/$(2)_clock.txt &: build/$(2)/stamps/views.sha256
 	$$(call flow_run,$(2),views_slow,env CORNER=slow ABSTRACT_SOURCE=6_final $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/abstract.tcl)
 build/$(2)/$(2)_ff.lib: build/$(2)/stamps/views.sha256
 	$$(call flow_run,$(2),views_fast,env CORNER=fast ABSTRACT_SOURCE=6_final $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/abstract.tcl)

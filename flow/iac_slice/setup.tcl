@@ -51,7 +51,7 @@ set pin_layers {M3 M5}
 # Clock port buffer: the tree stage drives clk_core from a buffer of this cell at the port (flow/lib/cts.tcl)
 # The port lies on the slice's south edge and the tree's root buffers up to 81 um inside, whose inputs,
 # driven from the top through the port, read 87.1 to 94.7 ps at SS in flat timing (make_signoff_3).
-set clock_port_buffer {clk_core BUFx24_ASAP7_75t_L}
+set clock_port_buffer [list clk_core BUFx24_ASAP7_75t_$clock_flavour]
 
 # Clock gates: each gate further than this many um from the middle of its registers is moved there
 # before the tree is built (flow/lib/cts.tcl)

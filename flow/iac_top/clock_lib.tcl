@@ -2,12 +2,14 @@
 # The tree stage and the ECO on the routed top share them: the slice view's insertion, the latency of clock
 # pins, the register groups, and the delay buffers that balance them.
 
-# Read the slices' register insertion from their slow view
-# The view gives the earliest and the latest clock arrival inside the slice, and the slice registers lie
-# between the two, so their middle stands for the registers' mean. A view written before the slice's tree
-# gives 0 ps for the earliest arrival. Returns a dict of min and max in ps.
+# Read the slices' register insertion from their slow view and the slice's clock file
+# The view gives the earliest and the latest clock arrival inside the slice. The slice's views stage writes
+# its registers' mean arrival beside it, the reference of the port budgets. The slice's tree pads every
+# branch up to its latest register, so most registers lie near the latest, and the middle of the view's
+# range lay 6.7 ps below the mean that flat timing took over all sinks (make_signoff_7). A view written
+# before the slice's tree gives 0 ps for the earliest arrival. Returns a dict of min, max and mean in ps.
 proc clock_slice_insertion {} {
-  global macro_liberty slice_master
+  global macro_liberty slice_master slice_clock_file
   set slice_view [dict get [dict get $macro_liberty $slice_master] slow]
   set view_channel [open $slice_view]
   set view_text [read $view_channel]
@@ -23,6 +25,19 @@ proc clock_slice_insertion {} {
   if {[dict get $insertion min] <= 0} {
     flow_fail "the slice view $slice_view comes from before the slice's clock tree"
   }
+  if {![file exists $slice_clock_file]} {
+    flow_fail "no slice clock file $slice_clock_file"
+  }
+  set clock_channel [open $slice_clock_file]
+  set clock_text [read $clock_channel]
+  close $clock_channel
+  if {![regexp -line {^clk_core ([0-9.]+)$} $clock_text -> mean]} {
+    flow_fail "the slice clock file $slice_clock_file gives no mean arrival of clk_core"
+  }
+  if {$mean < [dict get $insertion min] || $mean > [dict get $insertion max]} {
+    flow_fail "the slice registers' mean arrival $mean ps lies outside the view's range"
+  }
+  dict set insertion mean $mean
   return $insertion
 }
 

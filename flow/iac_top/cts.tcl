@@ -17,10 +17,10 @@ flow_set_wires
 set_placement_padding -global -left $place_padding -right $place_padding
 
 # Read the slices' register insertion from their view
-set insertion [clock_slice_insertion]
-set slice_insertion [expr {([dict get $insertion min] + [dict get $insertion max]) / 2.0}]
-puts [format "Clock: slice registers %.0f to %.0f ps behind the slice pin, %.0f ps taken as their mean" \
-  [dict get $insertion min] [dict get $insertion max] $slice_insertion]
+set slice_view_insertion [clock_slice_insertion]
+set slice_insertion [dict get $slice_view_insertion mean]
+puts [format "Clock: slice registers %.1f to %.1f ps behind the slice pin, %.1f ps on average" \
+  [dict get $slice_view_insertion min] [dict get $slice_view_insertion max] $slice_insertion]
 
 # Take the slice clock pins off the clock while the tree is built
 # The tree builder would put the slices on a macro tree of their own. They get their own balanced tree
@@ -38,6 +38,10 @@ puts "Clock: [llength $slice_clock_pins] slice clock pins taken off clk_core"
 
 # Build the register trees of both clocks
 # Non-default rules are left off, since timing repair after the tree stopped on them (ODB-0445).
+# The top's trees and trunk stay LVT and its clock gates RVT, unlike the slice's (flow/lib/kit.tcl). The
+# top registers are padded to the slice registers anyway, and the trunk reached the slice pins 208.1 to
+# 228.9 ps after the block's pin in flat timing of make_signoff_7, within the plan's 270 ps. The ECO takes a
+# clock gate whose enable misses setup in SLVT (flow/iac_top/eco_clock.tcl).
 flow_step "Building the clock trees"
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 -apply_ndr none
@@ -500,19 +504,19 @@ puts [format "Clock: slice pins at %.1f ps, slice registers at %.1f ps, top regi
   $slice_mean [expr {$slice_mean + $slice_insertion}] $register_mean]
 
 # Estimate both domains through the hierarchy
-# A slice register's latency is its pin's plus the middle of the view's range. The skew of 100 ps and the
+# The slice registers lie between their pins' latencies plus the view's earliest and latest arrival. The skew of 100 ps and the
 # insertion delay of 595 ps are the specification's limits for each domain over both levels.
 set skew_limit 100.0
 set insertion_limit 595.0
 # The lines are kept in clock_report_lines as well, since the latencies can't be read inside a report file.
 proc clock_hierarchy_report {} {
-  global register_clock_pins ring_clock_pins slice_pin_names slice_insertion skew_limit insertion_limit
+  global register_clock_pins ring_clock_pins slice_pin_names slice_view_insertion skew_limit insertion_limit
   global clock_report_lines
   set clock_report_lines {}
   lassign [clock_latency_range $register_clock_pins] top_first top_last
   lassign [clock_latency_range $slice_pin_names] pin_first pin_last
-  set slice_first [expr {$pin_first + $slice_insertion}]
-  set slice_last [expr {$pin_last + $slice_insertion}]
+  set slice_first [expr {$pin_first + [dict get $slice_view_insertion min]}]
+  set slice_last [expr {$pin_last + [dict get $slice_view_insertion max]}]
   set core_skew [expr {max($top_last, $slice_last) - min($top_first, $slice_first)}]
   set core_insertion [expr {max($top_last, $slice_last)}]
   lappend clock_report_lines [format "Clock: clk_core top registers %.1f to %.1f ps, slice pins %.1f to %.1f ps, slice registers %.1f to %.1f ps" \

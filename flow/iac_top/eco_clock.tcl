@@ -59,7 +59,7 @@ proc eco_clock_move {inputs count} {
 
 # Balance the slice columns and the top register groups on the extracted wires
 # The slice pins are brought to the latest of the columns' earliest reachable latencies, and the top
-# registers to that plus the middle of the slice view's insertion, where the slice registers lie on average.
+# registers to that plus the slice registers' mean arrival behind their pin (flow/iac_top/clock_lib.tcl).
 # Sets eco_clock_nets to the nets that lose their wires, and returns the number of buffers added and removed.
 proc eco_clock_balance {} {
   global groups group_inputs register_clock_pins slice_master delay_prefix eco_clock_nets
@@ -98,7 +98,7 @@ proc eco_clock_balance {} {
     lappend reachable [expr {$mean - [llength $chain] * $gain}]
   }
   set pin_target [tcl::mathfunc::max {*}$reachable]
-  set register_target [expr {$pin_target + ([dict get $insertion min] + [dict get $insertion max]) / 2.0}]
+  set register_target [expr {$pin_target + [dict get $insertion mean]}]
   puts [format "ECO clock: %.1f ps a delay buffer, slice pins %.1f to %.1f ps, target %.1f ps; top registers' target %.1f ps" \
     $gain [tcl::mathfunc::min {*}[dict values $column_means]] [tcl::mathfunc::max {*}[dict values $column_means]] \
     $pin_target $register_target]

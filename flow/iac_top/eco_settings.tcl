@@ -2,9 +2,16 @@
 # Each round repairs on the wires that it extracted, then routes the repaired nets again, which moves them.
 # In run iac_top_route_8 the third round repaired scan_out[15] to +3.0 ps, and its own extraction after the
 # new route read -6.6 ps; the one pin over the transition limit, place63828/A, came back at 91.1 ps after a
-# repair to the limit. The top therefore repairs setup to 10 ps and data transitions to 85 ps, in up to
-# four rounds. A round still starts only while something misses the constraints themselves.
-set setup_margin 10
+# repair to the limit. The top therefore repairs data transitions to 85 ps, in up to four rounds.
+#
+# Setup is repaired to 20 ps, and a round starts while setup is under 8 ps. The port budgets count from the
+# mean clock arrival at the registers, which the top's own timing takes over its registers and flat timing
+# over the slice registers too. In make_signoff_7 the two lay 6.7 ps apart, and the ECO, which ended at
+# +0.4 ps, left flat timing at -6.5 ps. The top's tree now balances its registers to the slice registers'
+# mean (flow/iac_top/clock_lib.tcl); the floor covers what the balance leaves between the two, within its
+# tolerance of 8 ps for a register group. Each round's route took 10 to 12 ps off what its repair reached.
+set setup_margin 20
+set setup_floor 8
 set eco_last_round 4
 set slew_repair_limit 85
 

@@ -4,7 +4,8 @@
 # The top's floorplan and placement read the slice's LEF and Liberty, which make slice-views writes from
 # the slice's routed database. SLICE_VIEWS points the top at another set of views.
 export SLICE_VIEWS ?= build/iac_slice
-slice_views := $(SLICE_VIEWS)/iac_slice.lef $(SLICE_VIEWS)/iac_slice_ss.lib $(SLICE_VIEWS)/iac_slice_ff.lib
+slice_views := $(SLICE_VIEWS)/iac_slice.lef $(SLICE_VIEWS)/iac_slice_ss.lib $(SLICE_VIEWS)/iac_slice_ff.lib \
+  $(SLICE_VIEWS)/iac_slice_clock.txt
 iac_top_floorplan_extra := $(slice_views) flow/iac_top/power_grid.tcl
 iac_top_place_extra := $(slice_views) flow/iac_top/transition.tcl
 

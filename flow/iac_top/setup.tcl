@@ -42,6 +42,7 @@ set macro_lefs [list $slice_master $slice_views/iac_slice.lef]
 set macro_liberty [list $slice_master [list \
   slow $slice_views/iac_slice_ss.lib \
   fast $slice_views/iac_slice_ff.lib]]
+set slice_clock_file $slice_views/iac_slice_clock.txt
 
 # Early derate of the slices' output arcs in the flow's sessions
 # The top's constraints apply it, so that hold repair allows for the views' late clock-to-output. At 0.88

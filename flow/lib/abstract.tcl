@@ -76,6 +76,24 @@ if {[file exists $spef_file]} {
   puts "Abstract: $placed of $cells cells placed, so the view has no wire delay"
 }
 
+# Write the registers' mean clock arrival of each clock from the slow session
+# It is the reference of the port budgets (the mean over the registers, as the constraints take it), which
+# a view can't carry. The level above balances its own registers to its blocks' mean, so that the reference
+# over its own registers, with the blocks as views, is the one that flat timing takes over all of them.
+if {$corner eq "slow" && $stage_number >= 4} {
+  set clock_file $views_dir/${design_top}_clock.txt
+  set clock_channel [open $clock_file w]
+  puts $clock_channel "# Mean clock arrival at the registers at the slow corner in ps, from $stage"
+  foreach clock [get_clocks *] {
+    set clock_name [get_name $clock]
+    set mean [mean_clock_arrival $clock_name]
+    puts $clock_channel [format "%s %.1f" $clock_name $mean]
+    puts [format "Abstract: %s reaches the registers at %.1f ps on average" $clock_name $mean]
+  }
+  close $clock_channel
+  puts "Wrote $clock_file"
+}
+
 # Write the LEF from the slow session
 if {$corner eq "slow"} {
   flow_step "Writing the LEF"

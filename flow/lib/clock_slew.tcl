@@ -177,7 +177,7 @@ proc clock_repair_slew {passes parasitics_command split_drivers} {
       if {!$split_drivers} {
         continue
       }
-      set buffer_cell [expr {[string match BUF* $master] ? $master : "BUFx16f_ASAP7_75t_L"}]
+      set buffer_cell [expr {[string match BUF* $master] ? $master : "BUFx16f_ASAP7_75t_$::clock_flavour"}]
       # Skip the numbers that an earlier session gave, since a name taken makes dbInst_create return NULL
       # (the slice's second ECO round, slice_route_9).
       set block [ord::get_db_block]

@@ -15,6 +15,23 @@ flow_set_wires
 # Route trunks on M5 and M6, leaves on the signal layers below
 source $clock_layer_script
 
+# Take the clock gates in the clock tree's flavour
+# Every gated register's clock passes one gate, and the RTL's RVT gate takes 23 ps more than the same gate
+# in SLVT (flow/lib/kit.tcl), which has the same footprint.
+set block [ord::get_db_block]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(ICG\w+)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> base flavour] || $flavour eq $clock_flavour} {
+    continue
+  }
+  set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$clock_flavour]
+  if {$master eq "NULL" || ![$inst swapMaster $master]} {
+    flow_fail "clock gate [$inst getName] can't be taken as ${base}_ASAP7_75t_$clock_flavour"
+  }
+  incr swapped
+}
+puts "Clock: $swapped clock gates taken as ${clock_flavour}VT"
+
 # Buffer the clock port where the level names a cell for it
 # The slice's clk_core port lies on its south edge, and the tree's root buffers stand up to 81 um inside:
 # driven from the port, that wire and their inputs loaded the top's clock pin, and their inputs read 87.1 to
@@ -22,7 +39,6 @@ source $clock_layer_script
 # the tree is built from its output. On the slice's extracted ECO result of slice_clock_entry_3 the buffer's
 # input read 16.0 ps and the tree's pins at most 60 ps, against 76.2 ps at the root's input before, for
 # 25.2 ps more latency to the latest register (392.4 against 367.2 ps).
-set block [ord::get_db_block]
 if {[info exists clock_port_buffer]} {
   lassign $clock_port_buffer port_name cell_name
   set bterm [$block findBTerm $port_name]
@@ -113,13 +129,14 @@ if {[info exists clock_gates_to_sinks]} {
 # Build the tree from the clock pin in the middle of the spine edge
 # Non-default rules are left off, since timing repair after the tree stopped on them (ODB-0445).
 flow_step "Building the clock tree"
-# BUFx16f at the root and BUFx8 to BUFx16f below: with BUFx4 to BUFx8 the gated registers sat 322 ps behind
+# BUFx16f at the root and BUFx8 to BUFx16f below, in the clock flavour: with BUFx4 to BUFx8 the gated registers sat 322 ps behind
 # the pin at this stage against the plan's 300 ps share, and the stronger buffers took 17 ps off it.
 # The clock gates form the tree builder's macro tree, which it clustered by default in fours up to 168 um
 # across, and its dummy loads sat on the upper levels. Both left the leaf buffers' inputs up to 80 ps at SS,
 # so the gates are clustered like the registers and the dummy loads are left out. The padding below
 # balances the branches instead.
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_$clock_flavour \
+  -buf_list [lmap size {8 12f 16f} {string cat BUFx$size _ASAP7_75t_$clock_flavour}] \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -macro_clustering_size 10 -macro_clustering_max_diameter 40 -dont_use_dummy_load -apply_ndr none
 
@@ -188,7 +205,7 @@ foreach entry $memory_clock_pins {
 
   # Place the chain evenly from the start to the pin
   set core [$block getCoreArea]
-  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_$clock_flavour]
   set net $feed
   for {set k 1} {$k <= $count} {incr k} {
     set buffer [odb::dbInst_create $block $master clkbuf_memory_${memory_count}_$k]
@@ -210,6 +227,39 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 lassign [clock_sink_range] earliest latest
 puts [format "Clock arrivals at the sinks before padding: %.1f to %.1f ps" $earliest $latest]
+
+# Print the clock path of the latest register, from the port down
+proc clock_path_lines {iterm} {
+  set lines {}
+  while {$iterm ne "NULL"} {
+    set inst [$iterm getInst]
+    lassign [$inst getLocation] x y
+    set lines [linsert $lines 0 [format "  %-14s %-52s %-24s (%6.1f, %6.1f) um" [format "%.1f ps" [clock_pin_arrival $iterm]] \
+      [clock_pin_name $iterm] [[$inst getMaster] getName] [expr {$x * 1e-3}] [expr {$y * 1e-3}]]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set driver_inst [$driver getInst]
+    set iterm [$driver_inst findITerm [expr {[string match ICG* [[$driver_inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {$iterm ne "NULL" && [$iterm getNet] eq "NULL"} {
+      break
+    }
+  }
+  return $lines
+}
+set latest_pin ""
+foreach inst [$block getInsts] {
+  if {[clock_is_sink $inst] && ![[$inst getMaster] isBlock] && [[$inst findITerm CLK] getNet] ne "NULL"} {
+    set arrival [clock_pin_arrival [$inst findITerm CLK]]
+    if {$latest_pin eq "" || $arrival > $latest_arrival} {
+      set latest_pin [$inst findITerm CLK]
+      set latest_arrival $arrival
+    }
+  }
+}
+puts "Clock path of the latest register before padding:"
+puts [join [clock_path_lines $latest_pin] \n]
 
 # Pad to the latest register, in steps of about one buffer
 # Arrivals are the late ones of the slow corner, the largest that get_property reads with both corners.

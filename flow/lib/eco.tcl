@@ -85,7 +85,7 @@ proc eco_route_failed {status touched_names wires_before before_values retry ret
 # Counts the router's violations, checks antennas, writes 5_eco, extracts and times it, and starts the
 # next round. touched_names and wires_before are empty where every net was routed again.
 proc eco_finish {touched_names wires_before before_values} {
-  global build_dir corner_names clock_transition_limit level eco_round eco_last_round eco_clock_split
+  global build_dir corner_names clock_transition_limit level eco_round eco_last_round eco_clock_split setup_floor
   lassign $before_values setup_before hold_before slew_before clock_slew_before
   set touched {}
   foreach name $touched_names {
@@ -164,7 +164,7 @@ proc eco_finish {touched_names wires_before before_values} {
   utl::teeFileEnd
 
   # Start the next round on what this one wrote
-  if {($setup_after < 0 || $hold_after < 0 || $slew_after > 0 || $clock_repairable_after > 0) &&
+  if {($setup_after < $setup_floor || $hold_after < 0 || $slew_after > 0 || $clock_repairable_after > 0) &&
       $eco_round < $eco_last_round} {
     # flow/lib/eco_rounds.sh starts the next round once this session has ended. The next round repairs
     # 5_eco, so it takes none of this session's full-route settings.
@@ -191,17 +191,20 @@ set eco_retry_limit 3
 set setup_margin 2
 set hold_margin 3
 
+# Start another round while setup is under this many ps
+set setup_floor 0
+
 # Split clock drivers that are already at their largest size, unless the level says not to
 set eco_clock_split 1
 
 # Let the level set its own margins and rounds
-# flow/LEVEL/eco_settings.tcl may set setup_margin, hold_margin, eco_last_round, eco_clock_split (0 to size
+# flow/LEVEL/eco_settings.tcl may set setup_margin, setup_floor, hold_margin, eco_last_round, eco_clock_split (0 to size
 # clock drivers only), and slew_repair_limit, a data transition limit in ps that holds while the cells are
 # repaired, below the constraints' own.
 set eco_settings_script flow/$level/eco_settings.tcl
 if {[file exists $eco_settings_script]} {
   source $eco_settings_script
-  puts "ECO: settings of $eco_settings_script: setup margin $setup_margin ps, hold margin $hold_margin ps, last round $eco_last_round, clock split $eco_clock_split"
+  puts "ECO: settings of $eco_settings_script: setup margin $setup_margin ps, setup floor $setup_floor ps, hold margin $hold_margin ps, last round $eco_last_round, clock split $eco_clock_split"
 }
 
 # Extract the routed design in a child session

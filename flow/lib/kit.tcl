@@ -55,6 +55,13 @@ set kit_corner {slow SS fast FF}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *_ASAP7_75t_R}
 set synthesis_dont_use {SDF* ICG* DFFASRHQN*}
 
+# Clock tree cells
+# The tree's buffers and the clock gates are taken in SLVT. At SS with a 40 ps input slew, a BUFx12f into
+# 30 fF takes 30.0 ps in SLVT against 36.8 ps in LVT, and the RTL's ICGx2 clock gate into 15 fF rises
+# 44 ps after its clock in SLVT against 67 ps in RVT. The delay buffers that pad and balance the branches
+# stay LVT.
+set clock_flavour SL
+
 # Tie cells
 set tie_high_cell {TIEHIx1_ASAP7_75t_L H}
 set tie_low_cell {TIELOx1_ASAP7_75t_L L}
