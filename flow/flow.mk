@@ -81,7 +81,8 @@ build/$(2)/3_place.odb: build/$(2)/stamps/place.sha256
 	$$(call flow_run,$(2),3_place,$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/place.tcl)
 endef
 
-# Back-end stages of one level: clock tree with scan stitching, routing, fill and GDS
+# Back-end stages of one level: clock tree with scan stitching, routing, the timing ECO, the clock
+# transition stage, fill and GDS
 # $(1) make prefix, $(2) level
 define flow_backend
 $(2)_cts_inputs := build/$(2)/3_place.odb $$($(2)_setup) flow/lib/cts.tcl flow/lib/stitch.tcl flow/lib/clock_balance.tcl flow/lib/clock_slew.tcl $(flow_lib) \
@@ -90,12 +91,14 @@ $(2)_route_inputs := build/$(2)/4_cts.odb $$($(2)_setup) flow/lib/route.tcl $(fl
   $$(wildcard flow/$(2)/clock_layers.tcl flow/$(2)/route_settings.tcl)
 $(2)_eco_inputs := build/$(2)/5_route.odb $$($(2)_setup) flow/lib/eco.tcl flow/lib/eco_rounds.sh flow/lib/eco_route.tcl flow/lib/clock_slew.tcl $(flow_lib) $$($(2)_sdc) \
   $$(wildcard flow/$(2)/eco_settings.tcl flow/$(2)/eco_clock.tcl)
-$(2)_final_inputs := build/$(2)/5_eco.odb $$($(2)_setup) flow/lib/final.tcl $(flow_lib) $$($(2)_sdc)
+$(2)_clock_fix_inputs := build/$(2)/5_eco.odb $$($(2)_setup) flow/lib/clock_fix.tcl flow/lib/clock_slew.tcl flow/lib/eco_route.tcl $(flow_lib) $$($(2)_sdc)
+$(2)_final_inputs := build/$(2)/5_clock_fix.odb $$($(2)_setup) flow/lib/final.tcl $(flow_lib) $$($(2)_sdc)
 
-.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-clock-fix $(1)-final
 $(1)-cts: build/$(2)/4_cts.odb
 $(1)-route: build/$(2)/5_route.odb
 $(1)-eco: build/$(2)/5_eco.odb
+$(1)-clock-fix: build/$(2)/5_clock_fix.odb
 $(1)-final: build/$(2)/6_final.gds
 
 build/$(2)/stamps/cts.sha256: $$($(2)_cts_inputs) flow-force
@@ -105,6 +108,8 @@ build/$(2)/stamps/route.sha256: $$($(2)_route_inputs) flow-force
 build/$(2)/stamps/eco.sha256: $$($(2)_eco_inputs) flow-force
 	@if [ -f build/$(2)/5_eco.running ]; then echo "flow: $(2) 5_eco was stopped before its last round, it runs again"; rm -f $$@; fi
 	$$(call flow_stamp,$$@,$$($(2)_eco_inputs))
+build/$(2)/stamps/clock_fix.sha256: $$($(2)_clock_fix_inputs) flow-force
+	$$(call flow_stamp,$$@,$$($(2)_clock_fix_inputs))
 build/$(2)/stamps/final.sha256: $$($(2)_final_inputs) flow-force
 	$$(call flow_stamp,$$@,$$($(2)_final_inputs))
 
@@ -119,6 +124,8 @@ build/$(2)/5_eco.odb: build/$(2)/stamps/eco.sha256
 	@mkdir -p build/$(2) && touch build/$(2)/5_eco.running
 	$$(call flow_run,$(2),5_eco,env OPENROAD=$(OPENROAD) flow/lib/eco_rounds.sh)
 	@rm -f build/$(2)/5_eco.running
+build/$(2)/5_clock_fix.odb: build/$(2)/stamps/clock_fix.sha256
+	$$(call flow_run,$(2),5_clock_fix,$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/clock_fix.tcl)
 build/$(2)/6_final.odb build/$(2)/6_final.gds &: build/$(2)/stamps/final.sha256
 	$$(call flow_run,$(2),6_final,$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/final.tcl)
 endef

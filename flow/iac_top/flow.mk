@@ -29,13 +29,15 @@ iac_top_detail_route_inputs := build/iac_top/5_route_global.odb flow/iac_top/det
 iac_top_eco_inputs := build/iac_top/5_route.odb flow/lib/eco.tcl flow/lib/eco_rounds.sh flow/lib/eco_route.tcl flow/lib/clock_slew.tcl flow/iac_top/eco_clock.tcl flow/iac_top/route_guides.tcl \
   flow/iac_top/eco_settings.tcl \
   flow/iac_top/clock_lib.tcl $(iac_top_backend_inputs)
-iac_top_final_inputs := build/iac_top/5_eco.odb flow/iac_top/final.tcl flow/lib/stream_gds.py $(SLICE_GDS) $(iac_top_backend_inputs)
+iac_top_clock_fix_inputs := build/iac_top/5_eco.odb flow/lib/clock_fix.tcl flow/lib/clock_slew.tcl flow/lib/eco_route.tcl flow/iac_top/route_guides.tcl $(iac_top_backend_inputs)
+iac_top_final_inputs := build/iac_top/5_clock_fix.odb flow/iac_top/final.tcl flow/lib/stream_gds.py $(SLICE_GDS) $(iac_top_backend_inputs)
 
-.PHONY: top-cts top-global-route top-route top-eco top-final
+.PHONY: top-cts top-global-route top-route top-eco top-clock-fix top-final
 top-cts: build/iac_top/4_cts.odb
 top-global-route: build/iac_top/5_route_global.odb
 top-route: build/iac_top/5_route.odb
 top-eco: build/iac_top/5_eco.odb
+top-clock-fix: build/iac_top/5_clock_fix.odb
 top-final: build/iac_top/6_final.gds
 
 build/iac_top/stamps/cts.sha256: $(iac_top_cts_inputs) flow-force
@@ -47,6 +49,8 @@ build/iac_top/stamps/detail_route.sha256: $(iac_top_detail_route_inputs) flow-fo
 build/iac_top/stamps/eco.sha256: $(iac_top_eco_inputs) flow-force
 	@if [ -f build/iac_top/5_eco.running ]; then echo "flow: iac_top 5_eco was stopped before its last round, it runs again"; rm -f $@; fi
 	$(call flow_stamp,$@,$(iac_top_eco_inputs))
+build/iac_top/stamps/clock_fix.sha256: $(iac_top_clock_fix_inputs) flow-force
+	$(call flow_stamp,$@,$(iac_top_clock_fix_inputs))
 build/iac_top/stamps/final.sha256: $(iac_top_final_inputs) flow-force
 	$(call flow_stamp,$@,$(iac_top_final_inputs))
 
@@ -60,6 +64,8 @@ build/iac_top/5_eco.odb: build/iac_top/stamps/eco.sha256
 	@mkdir -p build/iac_top && touch build/iac_top/5_eco.running
 	$(call flow_run,iac_top,5_eco,env OPENROAD=$(OPENROAD) flow/lib/eco_rounds.sh)
 	@rm -f build/iac_top/5_eco.running
+build/iac_top/5_clock_fix.odb: build/iac_top/stamps/clock_fix.sha256
+	$(call flow_run,iac_top,5_clock_fix,$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/lib/clock_fix.tcl)
 build/iac_top/6_final.odb build/iac_top/6_final.gds &: build/iac_top/stamps/final.sha256
 	$(call flow_run,iac_top,6_final,$(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/iac_top/final.tcl)
 

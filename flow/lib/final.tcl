@@ -4,7 +4,7 @@ source flow/lib/common.tcl
 # Read the routed design with the slow and the fast corner
 flow_step "Reading the routed design"
 flow_read_libraries $corner_names
-read_db $build_dir/5_eco.odb
+read_db $build_dir/5_clock_fix.odb
 set ::clock_tree_built 1
 flow_read_sdc func
 flow_set_wires
