@@ -1049,7 +1049,13 @@ on the extracted wires, the driver of every clock pin over 60 ps is replaced
 by the next size of its family. A driver that is already the largest keeps
 its nearer loads and hands the others to a new buffer. At the top's tree
 stage, drivers are only resized, because the placement estimate takes the
-upper tree levels as M5, which route on M6 and M7.
+upper tree levels as M5, which route on M6 and M7. After the ECO, a stage of
+its own takes the driver of each clock pin still over 60 ps in super-low Vt,
+which changes no wire, and where the pins stay over, drives them from a
+buffer of the driver's cell midway between the two and routes the changed
+nets again. A split buffer stands at the far loads, on the driver's input,
+so a long wire that sets a pin's transition only moves one level up the tree
+with each split.
 
 A clock gate of the top stands at the head of its registers' branch, about
 100 ps ahead of them, while a port budget counts from the registers' mean

@@ -638,3 +638,15 @@ of global routing and the DRC count that of the detailed router.
      - make_signoff_7 (slice SIGNOFF PASS, 30 of 30 mutants; top SIGNOFF OPEN, only the IR drop, 10.32% VDD and 12.51% VSS;
        616,523 cells as placed; scan shift 40 of 40 chains at the top; flat timing misses setup by 6.5 ps and the
        595 ps insertion at 643.7 ps)
+   * - make_signoff_8
+     - both levels of commit 49460c6's RTL again, on a new build machine, with the slice's tree buffers and clock
+       gates in SLVT, the top balanced to the slice registers' mean arrival, the top ECO's setup margin of 20 ps and
+       the new clock transition stage; the slice to GDS, views and sign-off; the top to its ECO when recorded
+     - +2.2 slice (sign-off); -12.4 top (global route)
+     - 0 slice
+     - +4.7 slice (sign-off, FF); +7.0 top (global route)
+     - 0 slice and top
+     - 0 slice (detailed route, every ECO round and the clock transition stage)
+     - 
+     - make_signoff_8 (slice SIGNOFF PASS, registers 285 ps after the pin on average against 358 ps; the top's tree
+       stage estimates 537.3 ps of insertion through the hierarchy; no top sign-off or flat timing yet)

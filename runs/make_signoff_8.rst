@@ -52,9 +52,23 @@ The placement is that of make_signoff_7's start 7 (setup -3.0 ps, hold
      - -13.6 (extracted, ECO round 1 before)
      - -0.8
    * - ECO round 1: 3 clock drivers sized up and 3 split, 49 hold buffers,
-       5 cells swapped in Vt
+       5 cells swapped in Vt; 2 clock drivers over 60 ps after
      - +2.3
      - -2.2
+   * - ECO round 2: 5 clock drivers sized up; 3 over 60 ps after
+     - +2.3
+     - +2.9
+   * - ECO round 3: 3 sized up and 1 split, 2 hold buffers; 1 over 60 ps
+       after
+     - +2.2
+     - +1.3
+   * - ECO round 4: 3 sized up, 1 hold buffer; 1 over 60 ps after
+       (3,479 s for the four rounds)
+     - +2.2
+     - +4.3 (+12.3 at SS)
+   * - Clock transition stage (838 s): one BUFx24 midway, routed again
+     - +2.2
+     - +1.3 (+12.3 at SS)
 
 The tree stage's clock arrivals, late at SS, on the same placement:
 
@@ -90,3 +104,108 @@ three buffers 89.0 ps:
    211.2 ps  u_writeback.g_entry[4].u_gate.u_icg/CLK         ICGx2_ASAP7_75t_SL    (44.2, 133.9) um
    231.1 ps  clkbuf_0_u_writeback.g_entry[4].u_gate.gated_clk/A
    320.1 ps  u_writeback.g_entry[4].stored[71]_reg/CLK       SDFHx1_ASAP7_75t_L    (79.1, 170.1) um
+
+Clock transition stage
+~~~~~~~~~~~~~~~~~~~~~~
+
+After the fourth round, the padding buffer ``clkpad_3_28269`` (a BUFx24 in
+LVT at (73.3, 67.0) um, in the L2 request gate's tree) drove two clones that
+the earlier rounds had put at its far loads, at (72.2, 133.4) and (72.3,
+131.8) um, and a leaf buffer beside it. The clones' inputs read 60.9 and
+60.6 ps at SS. A split puts its clone on the driver's input net at the far
+loads, so each round had moved the long wire one level up, and a fifth
+round would have done the same. The new stage between the ECO and the final
+stage (flow/lib/clock_fix.tcl, added in this run) first took the
+buffer in SLVT, which left the pins at 60.5 and 60.1 ps, since the wire sets
+their transition, and then drove the two clones from a BUFx24 in SLVT midway,
+at (73.4, 99.9) um, and routed the two changed nets again (39 violations
+after the first iteration, none after the fourth):
+
+.. code-block:: text
+
+   CLOCK_FIX 1 drivers taken in SLVT, 1 buffers added; 0 clock pins over 60 ps (before 2); setup 2.2 ps, hold 1.3 ps (before 2.2 and 4.3)
+   Clock fix at the slow corner: setup 2.2 ps, hold 12.3 ps
+   Clock fix at the fast corner: setup 253.3 ps, hold 1.3 ps
+
+The new stage puts the registers behind the clones one buffer later (26.4
+ps at FF), and the worst hold at FF is now the scan input of
+``l2_req_data[65]_reg``, one of them, fed from ``u_cache.bypass_data[51]_reg``
+through four hold buffers: +1.3 ps, against +4.3 ps before the stage.
+
+The final stage took 209 s and the views' five sessions 335 s. The slice
+has 64,387 cells as placed (65,636 in make_signoff_7).
+
+Slice sign-off and scan shift
+-----------------------------
+
+``signoff run -j 3 --record signoff/iac_slice.toml`` (3,263 s, beside the
+top's flow): ``SIGNOFF PASS iac_slice: 28 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults, record``. Its figures, in
+runs/signoff.csv:
+
+.. code-block:: text
+
+   setup  +2.2 ps at SS (func), +212.1 at TT, +258.5 at FF
+   hold   +12.3 ps at SS, +12.6 at TT, +4.7 at FF (func and shift alike)
+   clock_latency_ns 0.285 (0.358 in make_signoff_7), clock_skew_ns 0.063, port_skew_ns 0.036, clock_slew_ps 44.1
+   power 34.3 mW (SRAMs 18.8 mW, clock 5.2 mW, leakage 0.79 mW), IR drop 0.625% (4.4 mV)
+   cells 52,464 after synthesis, 64,387 as placed, wire 504,912 um
+   gate-level runs 24 of 24, mutants 30 of 30 and control 18 of 20, lines 99.57% and branches 99.50%
+
+The slice registers now meet the plan's share of 300 ps inside the slice:
+the sign-off's mean arrival at the port registers is 285 ps at SS.
+
+``make scan-shift-slice``:
+
+.. code-block:: text
+
+   scan-shift: 4 chains, 4 pass, 13112 of 13112 scan flip-flops shifted, 0 flip-flops without scan, 3534 cycles, 307 s
+   SCAN-SHIFT PASS
+
+Top
+---
+
+The top's stages read the slice's views of this run: the slice registers
+lie 240.4 to 314.3 ps behind the slice pin in the slow view, and 277.3 ps
+on average (iac_slice_clock.txt), where make_signoff_7's view gave 315 to
+397 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Stage
+     - Setup (ps)
+     - Hold (ps)
+   * - Floorplan (226 s) and placement (355 s)
+     - +35.5
+     - +8.7
+   * - Clock tree (913 s; 4,764 hold buffers)
+     - +5.6
+     - +7.9
+   * - Global route (1,252 s; 0 overflow, 1,704,200 um), after its repair
+     - -12.4 (``scan_out[30]``)
+     - +7.0
+   * - Detailed route (2,500 s): 0 violations after its last iteration
+     - 
+     - 
+
+The tree stage's balance, on estimated wires:
+
+.. code-block:: text
+
+   Clock: slice registers 240.4 to 314.3 ps behind the slice pin, 277.3 ps on average
+   Clock: 161 register groups from 324.9 to 522.4 ps, target 492.4 ps
+   Clock: 18069 top registers on clk_core at 493.3 ps
+   Clock: slice pins at 213.9 ps, slice registers at 491.2 ps, top registers at 493.3 ps
+   Clock: clk_core top registers 472.2 to 525.7 ps, slice pins 206.5 to 222.9 ps, slice registers 446.9 to 537.3 ps
+   CLOCK_TREE clk_core skew 90.4 ps, insertion delay 537.3 ps through the hierarchy
+
+The target of the top registers is now the arrival that nine in ten of
+their groups reach, 492.4 ps, since the slice registers (the slice pins'
+earliest reachable latency plus 277.3 ps) come earlier than that; the
+slice columns are delayed to 215.1 ps. In make_signoff_7 the slices set the
+target. The estimate's range for the slice registers takes the view's
+earliest arrival, an early path at the early derate, and its latest, a late
+path at the late derate, so it is wider than flat timing's, which takes
+each sink's latency midway between its early and its late arrival.

@@ -16,18 +16,18 @@ iac_slice,bench_spread_cache_requests_per_kcycle,4000
 iac_slice,bench_spread_four_slices_requests_per_kcycle,4000
 iac_slice,bench_spread_requests_per_kcycle,4000
 iac_slice,bench_spread_window_requests_per_kcycle,4000
-iac_slice,cell_area_um2,10525.5
+iac_slice,cell_area_um2,10429.3
 iac_slice,core_area_um2,20349.5
 iac_slice,die_area_um2,20545.9
 iac_slice,excepted_endpoints,0
 iac_slice,exceptions,2
-iac_slice,hold_slack_ns,0.006712
+iac_slice,hold_slack_ns,0.00472
 iac_slice,period_ns,1.176
-iac_slice,power_mw,33.6042
-iac_slice,setup_slack_ns,0.00418
+iac_slice,power_mw,34.2626
+iac_slice,setup_slack_ns,0.002226
 iac_slice,synth_cells,52464
 iac_slice,timed_endpoints,54486
-iac_slice,wire_length_um,508551
+iac_slice,wire_length_um,504912
 iac_top,bench_cache_hit_stream_ops_per_kcycle,1000
 iac_top,bench_cache_random_stream_ops_per_kcycle,1000
 iac_top,bench_hit_load_latency_cycles,9
