@@ -209,3 +209,31 @@ target. The estimate's range for the slice registers takes the view's
 earliest arrival, an early path at the early derate, and its latest, a late
 path at the late derate, so it is wider than flat timing's, which takes
 each sink's latency midway between its early and its late arrival.
+
+The top's ECO
+~~~~~~~~~~~~~
+
+The first round, before any repair and after its clock balance:
+
+.. code-block:: text
+
+   ECO: settings of flow/iac_top/eco_settings.tcl: setup margin 20 ps, setup floor 8 ps, hold margin 3 ps, last round 4, clock split 0
+   ECO round 1 before: setup -30.4 ps, hold 1.5 ps, 31 slew violations, 3 clock drivers and 0 port-driven clock pins over 60 ps
+   ECO clock: 28.8 ps a delay buffer, slice pins 211.0 to 232.6 ps, target 232.6 ps; top registers' target 509.9 ps
+   ECO clock: 83 of 161 register groups moved, 98 delay buffers added and 1 taken out; groups predicted from 495.6 to 524.2 ps
+
+Its clock-gate step took seven gates of the shader ports in SLVT, four of
+them with two delay buffers in front of their clock pins (enables from
+-37.3 to +11.9 ps before, +21.7 to +44.6 ps after). The round inserted 108
+hold buffers (hold +3.0 ps on its estimate) and repaired setup to +20.6 ps
+before its route, with 224 new cells and 672 nets to route again. The
+route stopped on DRT-1231 three times, at pins of nets that the round had
+not touched (``u_request_xbar.g_lane[2].data_q[42]_reg/SE``,
+``u_response_xbar.g_slice_tap[7].u_slots.entry_data[247]_reg/SE`` and
+``g_shader_port[0].u_port.head_addr[36]_reg/D``), and its third retry was
+routing when this record was written. The round's result, the later
+rounds, the clock transition stage, the final stage, the top's views and
+sign-off, flat timing, the top's scan shift, the own checks, ir-levels and
+the hand-off have not run on this layout; the next start of ``make
+signoff`` in this build folder goes on from the top's ECO, which its marker
+starts again from round 1.
