@@ -227,8 +227,7 @@ them with two delay buffers in front of their clock pins (enables from
 -37.3 to +11.9 ps before, +21.7 to +44.6 ps after). The round inserted 108
 hold buffers (hold +3.0 ps on its estimate) and repaired setup to +20.6 ps
 before its route, with 224 new cells and 672 nets to route again. The
-route stopped on DRT-1231 three times, at pins of nets that the round had
-not touched (``u_request_xbar.g_lane[2].data_q[42]_reg/SE``,
+route stopped on DRT-1231 three times (``u_request_xbar.g_lane[2].data_q[42]_reg/SE``,
 ``u_response_xbar.g_slice_tap[7].u_slots.entry_data[247]_reg/SE`` and
 ``g_shader_port[0].u_port.head_addr[36]_reg/D``), and its third retry was
 routing when this record was written. The round's result, the later
